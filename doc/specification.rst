@@ -1,0 +1,274 @@
+.. ============================================================================
+.. specification.rst : Onagadori-DSP block specification
+.. ============================================================================
+
+=================================
+Onagadori-DSP Block Specification
+=================================
+
+1 Design
+========
+
+Onagadori-DSP is the dual-issue audio DSP core of a handset voice
+processor. It executes RV32IM and packed DSP operations (instruction set
+specification) from 2,048 instructions of program memory, on 16 KB of X and
+Y data memory. It is implemented as one flat level, ``onagadori_dsp``, on
+IHP SG13G2 at 125 MHz at the slow corner (1.08 V, 125 C), with ten
+single-port SRAMs. The kit's late update is taken as an ECO on the frozen
+database (section 10).
+
+One flat level was chosen because about 100,000 cells fit the flow and
+sign-off in one run, no unit repeats often enough to pay for a hardened
+copy, and the ECO needs a single database. The block's timing is therefore
+flat, and the whole static IR-drop limit of 3% per rail belongs to this
+level.
+
+The parameter ``LANES`` sets the number of 16-bit lanes in each of the two
+MAC units and the width of a vector (16 x ``LANES`` bits). The core performs
+2 x ``LANES`` multiply-accumulates per cycle in the filter loop. ``LANES``
+is 4 as built. It is set from the first synthesis to bring the synthesized
+cell count nearest 100,000 (section 11).
+
+2 Block diagram and data flow
+=============================
+
+The units of the block and their instances are listed below.
+
+=============================== ================ ================================================
+Unit                            Instance         Function
+=============================== ================ ================================================
+reset controller                ``u_reset``      reset synchronizers and the core/host handshake
+core pipeline                   ``u_core``       fetch, loop stacks, pair check, decode, register
+                                                 files, bypass, ALUs, MAC units, multiply/divide
+load/store unit                 ``u_core.u_lsu`` crossbar to eight banks and the I/O region
+I/O region                      ``u_io``         audio FIFOs, mailbox, I/O registers
+host link                       ``u_host``       asynchronous FIFOs, framer, packet engine
+program memory                  ``u_pm0``,       even and odd 64-bit lines
+                                ``u_pm1``
+X data memory                   ``u_dm_x0``-``3`` word-interleaved by word address modulo 4
+Y data memory                   ``u_dm_y0``-``3`` interleaved the same way
+=============================== ================ ================================================
+
+Fetch reads a 64-bit line from each program bank per cycle, four
+instructions, into a banked fetch queue. The pair checker issues the two
+oldest instructions into two slots. Slot 0 holds ALU 0, MAC unit 0,
+address generator 0, the shifter/ALU, the multiply/divide unit and the
+branch, loop and system operations. Slot 1 holds ALU 1, MAC unit 1 and
+address generator 1. The two address generators reach the eight data
+banks and the I/O region through the crossbar of the load/store unit.
+
+3 Pipeline
+==========
+
+The nine stages are listed below with the timing point that sets each
+one's depth.
+
+====== ========================================================= ==============================================
+Stage  Work                                                      Timing point
+====== ========================================================= ==============================================
+F1     next line address: sequential, loop start, redirect       loop-end hit registered one cycle ahead
+F2     64-bit read from each program bank                        read data about 6.45 ns after the SRAM clock
+F3     predecode, queue write, ``loop`` push with refetch        queue holds unit class, registers, memory use
+D      pair check and steer, decode, scoreboard                  slot select registered once per consumer group
+I      register file read, bypass, pointer read                  six vector reads, four integer reads
+E1     ALU, branch, address generation, multiplier stage 1,      branch redirect registered before F1
+       divide
+E2     bank request through the crossbar, multiplier stage 2     conflicts resolved by age with a stall
+E3     SRAM read data captured at the bank, accumulate, I/O      no logic in front of the bank register
+E4     crossbar return, alignment, register write and bypass     load to MAC operand register in one cycle
+====== ========================================================= ==============================================
+
+A load issued in cycle *t* writes its result at the end of *t* + 4, and a
+MAC issued in *t* + 4 takes it by a bypass into its E1 operand register
+(DR-01). A ``loop`` instruction is predecoded in F3. It pushes the
+fetch-side loop stack and discards the two younger fetch groups, and F1
+restarts after it with the fetch-side stack restored from the snapshot
+carried by that fetch. The committed loop stack is advanced in E1, and
+every redirect copies it into the fetch-side stack (DR-02, DR-03).
+
+4 Clocks, resets and modes
+==========================
+
+The clocks are given in the table below.
+
+============ =========== ============ ============= ============== =============
+Clock        Period      Setup        Hold          Period         Domain
+             (func)      uncertainty  uncertainty   (shift)
+============ =========== ============ ============= ============== =============
+``clk``      8.0 ns      0.25 ns      0.05 ns       40.0 ns        core, memories, audio, status
+``host_clk`` 12.5 ns     0.35 ns      0.05 ns       40.0 ns        host side of the host FIFOs
+============ =========== ============ ============= ============== =============
+
+``host_clk`` is asynchronous to ``clk``. The receive and transmit FIFOs (eight
+32-bit words, Gray pointers through two-flop synchronizers) and the reset
+request and acknowledge signals are the only crossings. Each crossing path
+is bounded by a maximum delay of 8.0 ns, without clock latency, and has no
+hold check.
+
+Both resets are asserted and released through two-flop synchronizers in
+their own domain, and the core reset waits for the host side's
+acknowledgement before the core logic is reset (interface specification,
+section 2). With ``test_mode`` at 1 the synchronizers are bypassed.
+
+The two modes are given below.
+
+====== ============================ ==============================================================
+Mode   Case analysis                What is timed
+====== ============================ ==============================================================
+func   ``test_mode`` 0, ``scan_en`` 0 both clocks at their functional periods, the port budgets
+shift  ``test_mode`` 1               both clocks at 40 ns from the tester, shift and capture paths,
+                                    the reset bypass and the ``scan_en`` tree as an input at 16 ns
+====== ============================ ==============================================================
+
+5 Port budgets
+==============
+
+Port budgets count from the mean clock arrival at the block's registers.
+The specification's budgets, drivers and loads are given below.
+
+================= ====== ============== =============== ================= ==========
+Ports             Mode   Input delay    Output delay    Driving cell      Load
+================= ====== ============== =============== ================= ==========
+``host_*``        func   6.0 of 12.5 ns 6.5 of 12.5 ns  ``sg13g2_buf_4``  20 fF
+``aud_*``         func   3.2 of 8.0 ns  3.6 of 8.0 ns   ``sg13g2_buf_2``  10 fF
+``sts_*``         func   --             4.0 of 8.0 ns   ``sg13g2_buf_4``  10 fF
+every port        shift  16.0 of 40 ns  16.0 of 40 ns   as above          as above
+``clk``,          all    --             --              ``sg13g2_buf_8``  --
+``host_clk``
+================= ====== ============== =============== ================= ==========
+
+Every input goes to a flop placed at its pin, and every output comes from
+one, except ``aud_out0_ready``, ``aud_out1_ready`` and ``host_tx_ready``.
+These act on their output registers in the same cycle (interface
+specification, section 1). Their path has 8.0 - 3.2 - 0.25 = 4.55 ns
+(``aud``) and 12.5 - 6.0 - 0.35 = 6.15 ns (``host``) after the input delay
+and uncertainty.
+
+6 Memories
+==========
+
+The ten SRAMs are IHP's single-port macros behind wrappers.
+
+======================= ===================================== ======================= ==================
+Instances               Macro                                 Size                    Contents
+======================= ===================================== ======================= ==================
+``u_pm0``, ``u_pm1``    ``RM_IHPSG13_1P_512x64_c2_bm_bist``   784.48 x 191.34 um      even, odd lines
+``u_dm_x0``-``x3``      ``RM_IHPSG13_1P_512x32_c2_bm_bist``   416.64 x 191.34 um      X memory
+``u_dm_y0``-``y3``      ``RM_IHPSG13_1P_512x32_c2_bm_bist``   416.64 x 191.34 um      Y memory
+======================= ===================================== ======================= ==================
+
+The wrappers tie ``A_DLY`` to 1 and hold the BIST inputs inactive. A vector
+of 16 x ``LANES`` bits at a halfword address spans at most floor(``LANES``
+/ 2) + 1 consecutive banks of one memory, so an X access and a Y access
+never meet on a bank (DR-05). Each bank's read data enters a register at the
+bank, which loads only in the cycle after a read of that bank (DR-06).
+
+7 Timing budget
+===============
+
+The period is 8.0 ns. With 0.25 ns of uncertainty and a 5% derate on cells
+and nets, about 7.3 ns of derated path delay remains. The paths that the
+design meets by construction are listed below.
+
+========================================= ===========================================================
+Path                                      Budget
+========================================= ===========================================================
+SRAM data out to its capture register     6.45 x 1.05 = 6.77 ns of access, 0.34 ns of setup and
+                                          0.1 ns of wire; met with the SRAM clock 0.5 ns early
+register to SRAM address and data pins    setup is negative, hold is 0.89 ns at the slow corner;
+                                          met by the same early SRAM clock (DR-13)
+queue head to slot-select registers       predecoded fields only, at most 8 gate levels
+loop-end hit to program address           a registered select on a four-input mux
+bank register to MAC operand register     about 1.5 mm of buffered wire, an 8-to-1 mux, alignment
+                                          and the bypass mux
+MAC accumulate                            one 40-bit add with its feedback in one cycle
+integer multiply                          two stages, because one needs about 7.5 ns (DR-14)
+ports                                     flops at the pins, no logic in between
+========================================= ===========================================================
+
+8 Scan and clock gating
+=======================
+
+Every flop is replaced by its scan twin, and the SRAMs stay out of the
+chains. There are ten chains of at most 2,000 flops. Chain 0 holds the
+``host_clk`` flops and chains 1 to 9 the ``clk`` flops, so no chain mixes
+clocks. The chains are stitched by placement after the first global
+placement, no chain ends on the first stage of a synchronizer, and
+``scan_en`` has its own buffer tree.
+
+Clock gates are ``dsp_clock_gate`` around ``sg13g2_slgcp_1`` with the scan
+enable tied to ``scan_en``. They gate the write clocks of the register files
+and the pointer file, each MAC unit, the shifter/ALU, the multiply/divide
+unit and the FIFOs.
+
+9 Floorplan
+===========
+
+The outline is a rectangle of aspect 1.6:1 with its long edge south, sized
+at 62% utilization of the synthesized cell area plus the SRAM area. The
+outline, the macro placement and the pin order are fixed at RTL freeze and
+recorded here then.
+
+The SRAMs stand along the core's edges with their pin edges toward the
+logic, and no macro stands in the middle of the south edge, where the pins
+are. The first placement is given below.
+
+============================ ============================== ================= ==============
+Place                        Instances                      Orientation       Pins face
+============================ ============================== ================= ==============
+north edge, west corner      ``u_dm_x0``                    as drawn          south
+north edge, centre           ``u_pm0``, ``u_pm1``           as drawn          south
+north edge, east corner      ``u_dm_y0``                    as drawn          south
+west edge                    ``u_dm_x1``, ``u_dm_x2``       turned 90 degrees east
+east edge                    ``u_dm_y1``, ``u_dm_y2``       turned 90 degrees west
+south edge, west corner      ``u_dm_x3``                    mirrored in x     north
+south edge, east corner      ``u_dm_y3``                    mirrored in x     north
+============================ ============================== ================= ==============
+
+Macros are placed flush with the core edge and 40 um apart side by side.
+Where a corner macro's pin edge faces the end of a column, the channel is at
+least 100 um wide, because the capture registers of about half its data
+bits are placed there. The west column then needs 2 x 191.34 + 2 x 416.64 +
+40 + 2 x 100 = 1,456 um of height, and the north row 2 x 784.48 + 2 x
+416.64 + 3 x 40 = 2,522 um of width. At 62% these fit a core built for
+1.55 mm2 of cells or more (2,534 x 1,584 um), DR-12.
+
+The fetch unit, the fetch queue and the pair checker sit below the program
+banks. The register files, bypass network and MAC units sit in the centre,
+with the load alignment between them and the crossbar, whose bank registers
+sit at each data bank's pins. The host link, audio FIFOs and status outputs
+sit in a band along the south edge beside their pins. Pins use Metal2 and
+Metal4 on the south edge between the two corner macros.
+
+The power grid has Metal1 rails, horizontal Metal5 straps and vertical
+TopMetal1 straps, which are the block's supply pins. The SRAMs' supply pins
+are Metal4 stripes across the pin edge. Over the north and south rows they
+are vertical and are joined by the Metal5 straps. Over the turned macros of
+the columns they are horizontal, and at least two VDD and two VSS
+TopMetal1 straps cross each macro with via stacks (DR-11). ``VDD!`` and
+``VDDARRAY!`` are both on VDD. Signals use Metal2 to TopMetal1. TopMetal2
+belongs to the chip.
+
+10 Kit update by ECO
+====================
+
+The frozen design is built and signed off on the kit as installed, because
+the update lands only after that sign-off. A script builds the updated kit
+at build time from the installed one: a dont-use list of ``sg13g2_inv_1``,
+``sg13g2_buf_1``, the three ``sg13g2_dlygate4sd*_1`` cells and
+``sg13g2_a22oi_1``, and technology and extraction data with wire capacitance
+raised by 15% on Metal1 to Metal5 and by 10% on TopMetal1.
+
+No allowed cell has the function of ``sg13g2_a22oi_1`` or of a delay gate.
+The ECO therefore maps ``sg13g2_a22oi_1`` to ``sg13g2_a221oi_1`` with its C1
+input on a shared tie-low cell, drive-1 inverters and buffers to drive 2,
+and each delay gate to a chain of allowed buffers sized for hold at the
+fast corner. It then repairs timing at the new capacitance and routes
+incrementally. No SRAM, pin or outline edge moves, and at most 10% of the
+other standard-cell instances change.
+
+11 Sizing
+=========
+
+``LANES`` is planned at 4 and accepted from 1 to 6. The first synthesis
+sets it (run record in ``runs/``).
