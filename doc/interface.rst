@@ -111,17 +111,17 @@ both sides of both FIFOs are clear.
 
 The table gives every output while the logic behind it is in reset.
 
-=================================== ===================== ====================
-Output                              Core in reset         Host side in reset
-=================================== ===================== ====================
-``host_rx_ready``, ``host_tx_valid`` 0                     0
-``host_tx_data``                    holds                 0
-``aud_in*_ready``, ``aud_out*_valid`` 0                   as in operation
-``aud_out*_data``                   0                     as in operation
-``sts_irq``, ``sts_run``,           0                     as in operation
+====================================== ===================== ====================
+Output                                 Core in reset         Host side in reset
+====================================== ===================== ====================
+``host_rx_ready``, ``host_tx_valid``   0                     0
+``host_tx_data``                       holds                 0
+``aud_in*_ready``, ``aud_out*_valid``  0                     as in operation
+``aud_out*_data``                      0                     as in operation
+``sts_irq``, ``sts_run``,              0                     as in operation
 ``sts_halt``, ``sts_err``
-``scan_out``                        0 in functional mode  0 in functional mode
-=================================== ===================== ====================
+``scan_out``                           0 in functional mode  0 in functional mode
+====================================== ===================== ====================
 
 2.5 Test mode
 -------------

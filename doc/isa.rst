@@ -210,7 +210,7 @@ Mode  Name         New address
 ===== ============ ====================================================================
 0, 3  linear       ``address + step``
 1     modulo       ``base + (offset + step)`` reduced once into [0, length) by adding or
-                   subtracting ``length``; requires |step| <= length
+                   subtracting ``length``; requires the magnitude of step to be at most length
 2     bit-reversed ``base + rev(rev(offset) + rev(step))``, where ``rev`` reverses bits
                    n-1:0 and n is the index of the highest set bit of ``length``;
                    bits above n-1 of the offset are cleared

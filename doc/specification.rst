@@ -34,20 +34,19 @@ cell count nearest 100,000 (section 11).
 
 The units of the block and their instances are listed below.
 
-=============================== ================ ================================================
-Unit                            Instance         Function
-=============================== ================ ================================================
-reset controller                ``u_reset``      reset synchronizers and the core/host handshake
-core pipeline                   ``u_core``       fetch, loop stacks, pair check, decode, register
-                                                 files, bypass, ALUs, MAC units, multiply/divide
-load/store unit                 ``u_core.u_lsu`` crossbar to eight banks and the I/O region
-I/O region                      ``u_io``         audio FIFOs, mailbox, I/O registers
-host link                       ``u_host``       asynchronous FIFOs, framer, packet engine
-program memory                  ``u_pm0``,       even and odd 64-bit lines
-                                ``u_pm1``
-X data memory                   ``u_dm_x0``-``3`` word-interleaved by word address modulo 4
-Y data memory                   ``u_dm_y0``-``3`` interleaved the same way
-=============================== ================ ================================================
+=============================== ==================== ================================================
+Unit                            Instance             Function
+=============================== ==================== ================================================
+reset controller                ``u_reset``          reset synchronizers and the core/host handshake
+core pipeline                   ``u_core``           fetch, loop stacks, pair check, decode, register
+                                                     files, bypass, ALUs, MAC units, multiply/divide
+load/store unit                 ``u_core.u_lsu``     crossbar to eight banks and the I/O region
+I/O region                      ``u_io``             audio FIFOs, mailbox, I/O registers
+host link                       ``u_host``           asynchronous FIFOs, framer, packet engine
+program memory                  ``u_pm0``, ``u_pm1`` even and odd 64-bit lines
+X data memory                   ``u_dm_x0`` to ``3`` word-interleaved by word address modulo 4
+Y data memory                   ``u_dm_y0`` to ``3`` interleaved the same way
+=============================== ==================== ================================================
 
 Fetch reads a 64-bit line from each program bank per cycle, four
 instructions, into a banked fetch queue. The pair checker issues the two
@@ -112,13 +111,13 @@ section 2). With ``test_mode`` at 1 the synchronizers are bypassed.
 
 The two modes are given below.
 
-====== ============================ ==============================================================
-Mode   Case analysis                What is timed
-====== ============================ ==============================================================
-func   ``test_mode`` 0, ``scan_en`` 0 both clocks at their functional periods, the port budgets
-shift  ``test_mode`` 1               both clocks at 40 ns from the tester, shift and capture paths,
-                                    the reset bypass and the ``scan_en`` tree as an input at 16 ns
-====== ============================ ==============================================================
+====== ================================ ==============================================================
+Mode   Case analysis                    What is timed
+====== ================================ ==============================================================
+func   ``test_mode`` 0, ``scan_en`` 0   both clocks at their functional periods, the port budgets
+shift  ``test_mode`` 1                  both clocks at 40 ns from the tester, shift and capture paths,
+                                        the reset bypass and the ``scan_en`` tree as an input at 16 ns
+====== ================================ ==============================================================
 
 5 Port budgets
 ==============
