@@ -195,7 +195,7 @@ Address Name       Dir   Function
 0x4018  LEVELS     R     [3:0] words in AUD_IN0, [7:4] in AUD_IN1, [11:8] free in
                          AUD_OUT0, [15:12] free in AUD_OUT1, [19:16] words in MBOX_IN,
                          [20] MBOX_OUT would not wait
-0x401C  IRQ        R/W   bit 0 drives ``sts_irq``
+0x401C  IRQ        R/W   bit 0 drives ``sts_irq``; other bits read as 0
 ======= ========== ===== ===============================================================
 
 Each audio FIFO and the mailbox input FIFO hold eight words. A waiting

@@ -58,9 +58,12 @@ jump or branch beyond 0x1FFF       the target wraps modulo 0x2000
 
 ``mcycle`` counts every ``clk`` cycle from the start of a run (section 7)
 to its halt. ``minstret`` counts the instructions that complete in the same
-interval. Both are cleared at each start. An instruction that halts the core
-is not counted in ``minstret``, and no instruction after it changes any
-state.
+interval, so a read returns the number of instructions before it in program
+order. Both are cleared at each start. An instruction that halts the core
+changes no state (a MAC with a faulting load neither accumulates nor moves
+its pointer), is not counted in ``minstret``, and no instruction after it
+changes any state. A misaligned access (cause 3) is reported ahead of an
+access outside the map or of the wrong size (cause 4).
 
 3 DSP instruction formats
 =========================
@@ -154,7 +157,7 @@ funct3 funct7  Assembler              Operation
 010    1       ``vext xd, vs1, j``    ``x[rd] = sext(vs1[j])``, rd = bits 11:7, j = bits 22:20
 010    2       ``vsplat vd, xs``      every lane of ``vd`` = ``x[rs1][15:0]``, rs1 = bits 19:15
 011    0       ``aclr ad``            ``ad = 0``; ad = bits 8:7, bits 11:9 must be 0
-011    1       ``amov ad, as``        ``ad = as``; as = bits 16:15; ``ad`` and ``as`` in one MAC unit
+011    1       ``amov ad, as``        ``ad = as``; as = bits 16:15; ``ad`` and ``as`` in one MAC unit, else illegal
 011    2       ``aext vd, as, n``     ``vd[i] = sat16((as[i] + r) >>> n)``, r as for ``vsrar``,
                                       n = bits 24:20 (0 to 31), as = bits 16:15
 011    3       ``asll ad, n``         ``ad[i] = sat40(ad[i] << n)``; n = bits 24:20
@@ -176,12 +179,13 @@ funct3 funct7  Assembler                    Fields and operation
 010    field   ``pset pN.field, xs``        N = bits 9:7, rs1 = bits 19:15, field = bits 27:25 (bits 31:28 = 0)
 011    0       ``pget xd, pN``              rd = bits 11:7, N = bits 17:15; ``x[rd]`` = address of ``pN``
 100    --      ``loop xs, end``             rs1 = bits 19:15; count = ``x[rs1][15:0]``; bits 31:20 = end offset
-101    --      ``loopi count, end``         count = bits 19:7 (0 to 8191); bits 31:20 = end offset
+101    --      ``loopi count, end``         count = bits 19:15 and 11:7 (0 to 1023); bits 31:20 = end offset
 ====== ======= ============================ =================================================================
 
 The pointer fields written by ``pset`` are: 0 address, 1 step, 2 base,
 3 length, 4 mode. Each holds the low 16 bits of ``x[rs1]`` (mode the low 2
-bits). The end offset of a loop counts instructions: the last instruction
+bits). ``pget`` zero-extends the address. The count of ``loopi`` is bits 19:15
+(count bits 9:5) followed by bits 11:7 (count bits 4:0). The end offset of a loop counts instructions: the last instruction
 of the body is at ``pc + 4 x offset``, and an offset of 0 is illegal.
 
 4 Vector memory access
@@ -216,8 +220,10 @@ Mode  Name         New address
                    bits above n-1 of the offset are cleared
 ===== ============ ====================================================================
 
-A pointer's new address is visible to the next instruction that uses the
-pointer, in either slot, with no stall.
+The offset is taken as an unsigned 16-bit number, so a pointer outside
+its buffer is reduced once and may stay outside. A bit-reversed pointer with
+a length of 0 is left at the base. A pointer's new address is visible to
+the next instruction that uses the pointer, in either slot, with no stall.
 
 5 Zero-overhead loops
 =====================
@@ -226,14 +232,17 @@ pointer, in either slot, with no stall.
 ``pc + 4 x offset`` and the count. The rules are:
 
 - A count of 0 skips the body: execution continues at ``end + 4``, and
-  nothing is pushed.
+  nothing is pushed, so the depth and nesting checks do not apply. The skip
+  is a redirect, so it does not advance an enclosing loop whose end is the
+  ``loop`` instruction itself.
 - With a count of *c* >= 1 the body runs *c* times. Each time the
   instruction at the innermost loop's end completes without redirecting,
   the count is decremented and execution continues at the start while it
   is still above zero, else the loop is popped and execution continues at
   ``end + 4``.
 - Only the innermost loop's end is compared. A taken branch or jump at a
-  loop end takes effect, and the loop is not advanced.
+  loop end takes effect, and the loop is not advanced, even when its target
+  is the next instruction.
 - A branch out of a body leaves the loop on the stack until its end
   instruction has completed *c* times.
 - A fifth nested loop, a loop whose end is not below the end of the loop
@@ -326,7 +335,10 @@ of the body is (left the older instruction of each pair)::
 
 The next three passes use ``v3``, ``v2`` and ``v1`` as unit 0's first
 register, alternate ``v8`` and ``v9``, and load into the register that no
-unit reads in that pass. The body of four passes is then the loop. Every
+unit reads in that pass. Unit 0 reads the register pair (R, R + 1) and unit 1
+(R + 1, R + 2) within the group, and samples are read towards lower
+addresses, so the kernel computes y[n] as the sum of h[t] x s[n - t]. The
+body of four passes is then the loop. Every
 cycle of the inner loop issues one pair of two MACs and at most one X and
 one Y load, which never meet on a bank. The loop-back costs no cycle, so the
 inner loop sustains 2 x ``LANES`` MACs per cycle for ``LANES`` of 4 or
