@@ -1,0 +1,27 @@
+#!/bin/bash
+#==============================================================================
+# check_selftest.sh : the floorplan check must fail on each bad case
+#==============================================================================
+# check_selftest.sh CASES
+set -uo pipefail
+cases=$1
+passed=0
+failed=0
+
+while read -r item mutation; do
+    case "$item" in ''|'#'*) continue ;; esac
+    log=$FLOW_DIR/logs/check_selftest_${item//\//_}.log
+    if CHECK_MUTATION="$mutation" $LAYOUT "$log" flow/check_floorplan.tcl > /dev/null; then
+        echo "check_selftest: FAIL $item: the check passed on '$mutation'"
+        failed=$((failed + 1))
+    elif grep -q "check_floorplan: FAIL $item:" "$log"; then
+        echo "check_selftest: ok   $item: caught '$mutation'"
+        passed=$((passed + 1))
+    else
+        echo "check_selftest: FAIL $item: '$mutation' failed without that item, see $log"
+        failed=$((failed + 1))
+    fi
+done < "$cases"
+
+echo "check_selftest: $passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

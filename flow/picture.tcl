@@ -1,0 +1,21 @@
+#==============================================================================
+# picture.tcl : small picture of the placed layout
+#==============================================================================
+
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
+    read_lef $kit/sg13g2_sram/lef/$sram.lef
+}
+read_def $::env(FLOW_DIR)/5_place.def
+
+# Cells, macros and pins, without the dense supply grid. At 2000 pixels
+# across the cells are large enough to be drawn.
+save_image -width 2000 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Layers/TopMetal1 false} \
+    -display_option {Layers/Metal5 false} \
+    $::env(PICTURE)
