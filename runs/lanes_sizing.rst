@@ -18,7 +18,7 @@ standard cell and the ten SRAMs. The area is cells plus SRAMs.
 LANES  Cells     Registers Area (um2)         Distance from 100,000 cells
 ====== ========= ========= ================== ===================================
 2      94,048    10,232    2,214,487          5,952 below
-3      107,300   11,340    2,370,465          7,300 above
+3      107,300   11,164    2,370,465          7,300 above
 4      121,413   12,096    2,537,167          21,413 above
 ====== ========= ========= ================== ===================================
 
