@@ -14,7 +14,7 @@ the four custom major opcodes. Instructions are 32 bits wide and are fetched
 from a program space of 2,048 instructions (byte addresses 0x0000 to 0x1FFF).
 Loads and stores address a separate data space (section 6 of the interface
 specification). ``LANES`` is the number of 16-bit lanes in a vector and in
-each MAC unit (4 as built, 1 to 6 accepted).
+each MAC unit (2 as built, 2 to 6 supported).
 
 The architectural state is listed in the table below.
 

@@ -26,8 +26,8 @@ level.
 The parameter ``LANES`` sets the number of 16-bit lanes in each of the two
 MAC units and the width of a vector (16 x ``LANES`` bits). The core performs
 2 x ``LANES`` multiply-accumulates per cycle in the filter loop. ``LANES``
-is 4 as built. It is set from the first synthesis to bring the synthesized
-cell count nearest 100,000 (section 11).
+is 2 as built, set from the first synthesis to bring the synthesized cell
+count nearest 100,000 (section 11).
 
 2 Block diagram and data flow
 =============================
@@ -269,5 +269,18 @@ other standard-cell instances change.
 11 Sizing
 =========
 
-``LANES`` is planned at 4 and accepted from 1 to 6. The first synthesis
-sets it (run record in ``runs/``).
+``LANES`` was planned at 4 and is accepted from 1 to 6. The first synthesis
+of the whole RTL gave the counts below (run record ``runs/lanes_sizing.rst``).
+
+====== ========= ========= ==================
+LANES  Cells     Registers Area (um2)
+====== ========= ========= ==================
+2      94,048    10,232    2,214,487
+3      107,300   11,164    2,370,465
+4      121,413   12,096    2,537,167
+====== ========= ========= ==================
+
+``LANES`` is therefore 2, the value nearest 100,000 cells, and the core
+performs four multiply-accumulates per cycle. ``LANES`` = 1 is not supported
+as built, because the load/store unit carries a scalar word in a vector
+of 16 x ``LANES`` bits.
