@@ -137,8 +137,9 @@ module dsp_fetch_queue
     end else begin
       head_q  <= head_q + (ROW_BITS+2)'(take_count);
       count_q <= count_q - 5'(take_count) + 5'(write_count);
-      // Fetch keeps room for every group in flight
-      assert (count_q - 5'(take_count) + 5'(write_count) <= 5'(DEPTH));
+      // Fetch keeps room for every group in flight. The check waits for a
+      // known reset, because the first edges after power-up come before it.
+      assert ((rst_n !== 1'b1) || (count_q - 5'(take_count) + 5'(write_count) <= 5'(DEPTH)));
     end
   end
 
