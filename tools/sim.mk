@@ -1,0 +1,9 @@
+#==============================================================================
+# sim.mk : simulator commands of the project's own checks
+#==============================================================================
+
+# $(RTL_SIMULATE) LOG TOP SOURCE... [+PLUSARG...]
+RTL_SIMULATE  = tools/simulate.sh rtl
+
+# $(GATE_SIMULATE) LOG TOP SOURCE... [+PLUSARG...]
+GATE_SIMULATE = tools/simulate.sh gates
