@@ -1,0 +1,185 @@
+#==============================================================================
+# target_checks.tcl : outline rule and early SRAM clock
+#==============================================================================
+# Runs beside flow/check_floorplan.tcl, which already holds the layout to
+# placed utilization, pin side and order, and chain length and clock.
+# TARGET_DB names the database (default: the placed one).
+#
+# Bad inputs: tests/targets/shrunk_netlist.py drops a tenth of the cells
+# from a copy of the synthesized netlist, so the outline no longer comes
+# from 62%; a database with the stock clock tree (SRAMs balanced with the
+# registers) fails the early SRAM clock (make target-checks-selftest).
+
+set target_db [expr {[info exists ::env(TARGET_DB)] ? $::env(TARGET_DB) : "$::env(FLOW_DIR)/5_place.odb"}]
+set netlist   $::env(FLOW_NETLIST)
+
+foreach input [list $target_db $netlist] {
+    if {![file exists $input]} {
+        puts "target_checks: FAIL not run, $input is missing"
+        exit 1
+    }
+}
+
+# Clocks are propagated wherever a tree exists, and stay at the port
+# arrival on nets that have none.
+set ::clock_tree_built 1
+set ::flow_input $target_db
+source flow/setup.tcl
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+
+#------------------------------------------------------------------------------
+# Results
+#------------------------------------------------------------------------------
+set passed 0
+set failed 0
+proc verdict {item ok detail} {
+    global passed failed
+    if {$ok} {
+        incr passed
+        puts "target_checks: ok   $item: $detail"
+    } else {
+        incr failed
+        puts "target_checks: FAIL $item: $detail"
+    }
+}
+
+puts "target_checks: [file tail $target_db] against [file tail $netlist]"
+
+#------------------------------------------------------------------------------
+# Outline from the synthesized netlist
+#------------------------------------------------------------------------------
+# The core is sized for 62% of the synthesized cells and SRAMs, then rounded
+# up to whole rows and sites, which takes off at most 0.2 points.
+set utilization      0.62
+set rounding         0.002
+
+set handle [open $netlist]
+set text [read $handle]
+close $handle
+
+set counts {}
+foreach {line master} [regexp -all -line -inline {^\s*(sg13g2_\w+|RM_\w+)\s} $text] {
+    dict incr counts $master
+}
+unset text
+
+set cell_area  0.0
+set macro_area 0.0
+set unknown    {}
+dict for {name count} $counts {
+    set master [$db findMaster $name]
+    if {$master eq "NULL"} {
+        lappend unknown $name
+        continue
+    }
+    set area [expr {$count * [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+if {[llength $unknown] || $cell_area == 0.0} {
+    verdict outline_rule 0 "not run, masters missing from the database: $unknown"
+} else {
+    set share [expr {($cell_area + $macro_area) / $core_area}]
+    verdict outline_rule \
+        [expr {$share <= $utilization + 1e-4 && $share >= $utilization - $rounding}] \
+        [format "%.2f%% of a %.0f um2 core from %.0f um2 of synthesized cells and %.0f um2 of SRAM, rule %.0f%%" \
+            [expr {100 * $share}] $core_area $cell_area $macro_area [expr {100 * $utilization}]]
+}
+
+#------------------------------------------------------------------------------
+# Clock network of clk
+#------------------------------------------------------------------------------
+# Walked from the port through buffers, inverters and clock gates. A net
+# that still reaches more than 64 pins means that no tree has been built.
+set widest_fanout 64
+
+set queue     [list [[$block findBTerm clk] getNet]]
+set buffers   0
+set widest    0
+set wide_net  ""
+set sram_pins {}
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        incr loads
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin    [[$iterm getMTerm] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
+            ([string match sg13g2_*lgcp_* $master] && $pin eq "CLK")} {
+            incr buffers
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        } elseif {[[$inst getMaster] isBlock]} {
+            lappend sram_pins "[$inst getName]/$pin"
+        }
+    }
+    if {$loads > $widest} {
+        set widest   $loads
+        set wide_net [$net getName]
+    }
+}
+
+#------------------------------------------------------------------------------
+# Early SRAM clock
+#------------------------------------------------------------------------------
+# Every SRAM clock pin must arrive 0.5 ns ahead of the mean clk arrival at
+# the registers, within 0.1 ns, which covers the 0.33 ns address hold miss
+# at the slow corner and leaves the read path its 0.5 ns.
+set early_target 0.5
+set early_window 0.1
+
+if {$widest > $widest_fanout} {
+    verdict sram_clock_early 0 \
+        "not run, no clock tree: net $wide_net reaches $widest pins ($buffers buffers and gates on clk)"
+} elseif {[llength $sram_pins] != 10} {
+    verdict sram_clock_early 0 "not run, clk reaches [llength $sram_pins] SRAM clock pins, not 10"
+} else {
+    estimate_parasitics -placement
+
+    set sram_insts [lmap name $sram_pins {lindex [split $name /] 0}]
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks clk]] {
+        if {[lindex [split [get_full_name $pin] /] 0] in $sram_insts} continue
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    if {$count == 0} {
+        verdict sram_clock_early 0 "not run, no register clock pin found on clk"
+    } else {
+        set mean [expr {$sum / $count}]
+        puts [format "target_checks: mean clk arrival %.3f ns at %d registers (slow corner, placement parasitics)" $mean $count]
+        foreach name [lsort $sram_pins] {
+            set arrival [get_property [get_pins $name] arrival_max_rise]
+            set ahead [expr {$mean - $arrival}]
+            verdict sram_clock_early/[lindex [split $name /] 0] \
+                [expr {abs($ahead - $early_target) <= $early_window + 1e-6}] \
+                [format "arrives %.3f ns, %.3f ns ahead of the registers, target %.1f +/- %.1f" \
+                    $arrival $ahead $early_target $early_window]
+        }
+    }
+}
+
+#------------------------------------------------------------------------------
+# Verdict
+#------------------------------------------------------------------------------
+if {$failed} {
+    puts "target_checks: FAIL $failed failed, $passed passed"
+    exit 1
+}
+puts "target_checks: PASS $passed passed"
