@@ -315,32 +315,50 @@ the pipeline (interface specification, section 6).
 8 Filter kernel
 ===============
 
-The filter kernel computes ``LANES`` outputs in each MAC unit, so that each
-pair performs 2 x ``LANES`` MACs. Unit 0 holds outputs *n* to *n* +
-``LANES`` - 1 in ``a0`` and unit 1 the next ``LANES`` outputs in ``a2``.
-Each pass of the inner loop covers ``LANES`` taps in ``LANES`` pairs. Both
-units use the same coefficient vector ``h[k..k+L-1]``, one lane at a time
-through the broadcast lane of the window form. The samples come from a ring
-of four vector registers: unit 0 reads the newest two blocks and unit 1 the
-two before them, which the group-of-four partner rule makes one register
-pair each. In the first pair of each pass, unit 0 loads the next
-coefficient vector from X memory and unit 1 the next sample block from Y
-memory, four cycles before their first use. For ``LANES`` = 4 the first pass
-of the body is (left the older instruction of each pair)::
+Each MAC unit computes ``LANES`` outputs over every tap, so that each pair
+performs 2 x ``LANES`` MACs. Unit 0 holds outputs *n* to *n* + ``LANES`` - 1
+in ``a0`` and unit 1 the next ``LANES`` outputs in ``a2``. A pass of the
+inner loop covers ``LANES`` taps in ``LANES`` pairs, one coefficient lane *j*
+per pair through the window form. Samples are read towards lower addresses,
+so the kernel computes y[n] as the sum of h[t] x s[n - t].
 
-    mac.w a0, v0, v8, 0, v9, (p0)     mac.w a2, v1, v8, 0, v3, (p1)
-    mac.w a0, v0, v8, 1               mac.w a2, v1, v8, 1
-    mac.w a0, v0, v8, 2               mac.w a2, v1, v8, 2
-    mac.w a0, v0, v8, 3               mac.w a2, v1, v8, 3
+Each unit reads its own registers and has its own pointers, as the table
+below gives. The coefficients are stored in X and again in Y, and the
+samples in Y and again in X, so that both units can load in the same pair.
 
-The next three passes use ``v3``, ``v2`` and ``v1`` as unit 0's first
-register, alternate ``v8`` and ``v9``, and load into the register that no
-unit reads in that pass. Unit 0 reads the register pair (R, R + 1) and unit 1
-(R + 1, R + 2) within the group, and samples are read towards lower
-addresses, so the kernel computes y[n] as the sum of h[t] x s[n - t]. The
-body of four passes is then the loop. Every
-cycle of the inner loop issues one pair of two MACs and at most one X and
-one Y load, which never meet on a bank. The loop-back costs no cycle, so the
-inner loop sustains 2 x ``LANES`` MACs per cycle for ``LANES`` of 4 or
-more. The workload in ``tests/cases`` measures this with ``mcycle`` around
-the inner loop.
+====== ============== ================= ============== ===================
+Unit   Sample ring    Coefficient ring  Sample loads   Coefficient loads
+====== ============== ================= ============== ===================
+0      ``v0``-``v3``  ``v8``-``v11``    ``p0``, Y      ``p1``, X
+1      ``v4``-``v7``  ``v12``-``v15``   ``p2``, X copy ``p3``, Y copy
+====== ============== ================= ============== ===================
+
+A unit reads two consecutive sample blocks in a pass, the older in
+register R and the newer in its partner R + 1, and unit 1 reads the blocks
+one block newer than unit 0. Each sample ring is an aligned group of four,
+so every window pair lies within it. In pair 0 of a pass both units load
+their next sample block, and in pair 1 both load their next coefficient
+vector. Each of these pairs makes one X and one Y access, which never meet
+on a bank. The other ``LANES`` - 2 pairs of a pass carry no load.
+
+A sample block is loaded two passes before its first use and a coefficient
+vector three passes before. Each load writes the register that its unit
+read for the last time in the previous pass. A register that a later pair
+of the same pass still reads would give that pair the new value after a
+scoreboard stall. The
+sample load then issues 2 x ``LANES`` cycles and the coefficient load
+3 x ``LANES`` - 1 cycles ahead of the first use, which at ``LANES`` = 2 is
+4 and 5 cycles against the load latency of 4 in section 7. For
+``LANES`` = 2 the first pass of the body is (left the older instruction of
+each pair)::
+
+    mac.w a0, v0, v8, 0, v2, (p0)      mac.w a2, v4, v12, 0, v6, (p2)
+    mac.w a0, v0, v8, 1, v11, (p1)     mac.w a2, v4, v12, 1, v15, (p3)
+
+The next three passes take ``v3``, ``v2`` and ``v1`` as the first sample
+register of unit 0 and ``v7``, ``v6`` and ``v5`` for unit 1, and the
+coefficient registers in turn. The loads rotate through the rings in the
+same way. The body of four passes is the loop, and the loop-back costs no
+cycle, so the inner loop sustains 2 x ``LANES`` MACs per cycle for every
+``LANES`` from 2 to 6. The workload in ``tests/cases`` measures the loop with
+``mcycle`` read before ``loopi`` and after the last pair.

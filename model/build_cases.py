@@ -193,7 +193,7 @@ def words_of(data):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Build the generated files of every case in tests/cases.")
     parser.add_argument("cases", nargs="*", help="case names (default: all)")
-    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--lanes", type=int, default=2)
     parser.add_argument("--dry-run", action="store_true", help="run the cases but write nothing")
     parser.add_argument("--check", action="store_true",
                         help="write nothing, and fail where a generated file differs from the new result")

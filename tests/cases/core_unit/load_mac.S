@@ -50,7 +50,7 @@
         aext    v2, a0, 0
         aext    v3, a2, 0
         vext    x16, v2, 0
-        vext    x17, v2, 3
+        vext    x17, v2, 3 % LANES
         vext    x18, v3, 1
         sw      x15, MBOX_OUT(x31)
         sw      x16, MBOX_OUT(x31)

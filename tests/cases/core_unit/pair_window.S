@@ -26,9 +26,9 @@
 
         csrr    x10, mcycle
         .rept   4
-        mac.w   a0, v0, v8, 1
-        mac.w   a2, v4, v9, 2
-        mac.w   a0, v0, v8, 3
+        mac.w   a0, v0, v8, 1 % LANES
+        mac.w   a2, v4, v9, 2 % LANES
+        mac.w   a0, v0, v8, 3 % LANES
         mac.w   a2, v4, v9, 0
         .endr
         csrr    x11, mcycle
@@ -39,8 +39,8 @@
         aext    v6, a2, 0
         vext    x4, v2, 0
         vext    x5, v2, 1
-        vext    x6, v6, 2
-        vext    x7, v6, 3
+        vext    x6, v6, 2 % LANES
+        vext    x7, v6, 3 % LANES
         sw      x4, MBOX_OUT(x31)
         sw      x5, MBOX_OUT(x31)
         sw      x6, MBOX_OUT(x31)
