@@ -85,7 +85,18 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=fir"
+   "+test=fir",
+   "+test=isa",
+   "+test=pairing",
+   "+test=loops",
+   "+test=loop_error",
+   "+test=addressing",
+   "+test=conflicts",
+   "+test=audio",
+   "+test=host",
+   "+test=random",
+   "+test=core_reset",
+   "+test=host_reset"
   ],
   "timescale": "1ns/1ps"
  },
