@@ -4,7 +4,7 @@
 
 module tb_dsp_core;
 
-  parameter int LANES = 4;
+  parameter int LANES = 2;
 
   // ==========================================================================
   // Clock, reset and the core

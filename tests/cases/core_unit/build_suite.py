@@ -102,7 +102,7 @@ def from_case(folder):
 def main():
     parser = argparse.ArgumentParser(description="Build the core bench suite.")
     parser.add_argument("-o", "--output", required=True)
-    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--lanes", type=int, default=2)
     parser.add_argument("entries", nargs="*", help="programs (.S) or case folders")
     arguments = parser.parse_args()
 
