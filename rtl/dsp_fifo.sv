@@ -59,12 +59,13 @@ module dsp_fifo #(
   assign head  = storage_q[read_index_q];
   assign count = count_q;
 
+  // Checked once the reset is known, since power-up edges come before it
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (push && (rst_n === 1'b1)) begin
       assert (32'(count_q) < DEPTH || pop)
         else $error("dsp_fifo: push into a full FIFO");
     end
-    if (pop) begin
+    if (pop && (rst_n === 1'b1)) begin
       assert (count_q != 4'd0)
         else $error("dsp_fifo: pop from an empty FIFO");
     end

@@ -272,9 +272,9 @@ module dsp_lsu #(
   // --------------------------------------------------------------------------
   // Invariants
   // --------------------------------------------------------------------------
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(|(slot_select[0] & slot_select[1]) || |(core_busy & host_select)));
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     sram_off |-> (bank_enable == 8'd0));
 
 endmodule

@@ -170,7 +170,7 @@ module dsp_lsu_return #(
   // --------------------------------------------------------------------------
   // A load in E4 has its words in the bank registers or in its own register
   for (genvar s = 0; s < 2; s++) begin : g_check
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       load[2][s] |-> (phase[2][s] == PHASE_LIVE || phase[2][s] == PHASE_KEPT));
   end
 
