@@ -155,7 +155,9 @@ Cause Meaning
 
 On a stop request the core fetches nothing new, completes the instructions
 already issued, and halts with HALT_PC at the first instruction not
-completed.
+completed. An issued access that waits on an I/O register keeps waiting, so
+a stop during a load from an empty FIFO completes only when a word arrives
+or the core is reset.
 
 4 Data space
 ============
@@ -286,7 +288,16 @@ VOID         0xC   0       the packet before it was cut by a core reset and comp
 Replies and mailbox packets leave in the order in which their requests
 reached the core. A STATUS packet is sent when the core leaves reset (bit
 8), when it halts, after a refused packet (bit 9) and after a protocol error
-(bit 10).
+(bit 10). The address field is 2 in a STATUS header and 0 in MAILBOX and
+VOID headers, so these headers are 0xA801_0002, 0xAB01_0000 and
+0xAC00_0000.
+
+After a core reset the host must wait for the STATUS packet with bit 8
+before it sends the RESYNC word, because words that it sends earlier can
+be taken while the host side is still closing and are discarded. After a
+host reset, replies to requests that reached the core before the reset are
+dropped, while STATUS and MAILBOX packets that had not started are kept and
+sent once the host side reopens.
 
 5.4 Configuration registers
 ---------------------------
@@ -299,13 +310,17 @@ Index Name       Dir   Function
 ===== ========== ===== ====================================================================
 0     CONTROL    R/W   bit 0: write 1 to start a run while halted, 0 to stop a run; reads
                        1 while running
-1     START_PC   R/W   bits 12:2, the byte address of the first instruction
+1     START_PC   R/W   bits 12:2, the byte address of the first instruction; 0 after a
+                       core reset, other bits read as 0
 2     STATUS     R     the status word below
-3     HALT_PC    R     bits 12:2, the address of the instruction at which the core halted
+3     HALT_PC    R     bits 12:2, the address of the instruction at which the core halted;
+                       0 after a core reset, other bits read as 0
 ===== ========== ===== ====================================================================
 
 The STATUS word is given below. Bits 8 to 10 are set only in the STATUS
-packet that reports the event.
+packet that reports the event. Bits 7:4 hold the cause of the last halt
+while the core runs as well (0 after a core reset). CONTROL bit 0 reads 1
+from the completion of the CFG_WRITE that starts a run until the halt.
 
 ====== ====================================================
 Bits   Meaning

@@ -310,7 +310,7 @@ accumulator (MAC, ``aclr``, ``amov``,    1 to the next accumulator operation
 A branch or jump resolves in stage E1, and a taken one discards the
 younger instructions in flight. Accesses that meet on a bank or the I/O
 region, a wait on an I/O register and host access to data memory stall
-the pipeline (interface specification, section 6).
+the pipeline (interface specification, section 4).
 
 8 Filter kernel
 ===============
