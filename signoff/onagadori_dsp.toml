@@ -7,6 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/synth/onagadori_dsp.v"
+def   = "build/flow/10_final.def"
+gds   = "build/flow/onagadori_dsp.gds"
 
 # ------------------------------------------------------------------------------
 # SRAM macros (the kit's views)
@@ -44,3 +46,51 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+# In shift the tester drives both clocks in phase from one source and the
+# SDC times the paths between them as ordinary paths, so the crossings of
+# functional mode are plain timed paths there.
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["u_host.u_rx_fifo.read_gray_q", "u_host.u_rx_fifo.write_gray_q",
+          "u_host.u_tx_fifo.read_gray_q", "u_host.u_tx_fifo.write_gray_q",
+          "u_reset.core_ack_q", "u_reset.core_request_q", "u_reset.host_ack_q", "u_reset.host_request_q",
+          "u_host.u_rx_fifo.storage_q", "u_host.u_tx_fifo.storage_q", "rst_n", "host_rst_n"]
+reason = "shift clocks both domains in phase from the tester, and every path between them is timed"
+
+[[crossing]]
+scheme = "synchroniser"
+modes  = ["func"]
+from   = ["u_host.u_rx_fifo.read_gray_q", "u_host.u_rx_fifo.write_gray_q",
+          "u_host.u_tx_fifo.read_gray_q", "u_host.u_tx_fifo.write_gray_q"]
+reason = "Gray-coded FIFO pointers, one bit changing per step, each bit through dsp_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+modes  = ["func"]
+from   = ["u_reset.core_ack_q", "u_reset.core_request_q", "u_reset.host_ack_q", "u_reset.host_request_q"]
+reason = "reset request and acknowledge levels of the four-phase handshake, each through dsp_sync"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_reset.u_core_sync.u_sync.stage1_q"]
+reason = "core reset port, asserted and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["host_rst_n"]
+to     = ["u_reset.u_host_sync.u_sync.stage1_q"]
+reason = "host reset port, asserted and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+modes  = ["func"]
+from   = ["u_host.u_rx_fifo.storage_q", "u_host.u_tx_fifo.storage_q"]
+reason = "FIFO words, read only at entries that the synchronized write pointer has passed"
