@@ -120,6 +120,7 @@ Output                                 Core in reset         Host side in reset
 ``aud_out*_data``                      0                     as in operation
 ``sts_irq``, ``sts_run``,              0                     as in operation
 ``sts_halt``, ``sts_err``
+``scan_out``                           0 in functional mode  0 in functional mode
 ====================================== ===================== ====================
 
 2.5 Test mode
@@ -129,8 +130,8 @@ With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n``
 and ``host_rst_n`` reset their flops directly, and every clock gate is
 enabled by ``scan_en``. ``scan_in`` and ``scan_out`` carry ten chains. Chain
 0 holds the ``host_clk`` flops and chains 1 to 9 the ``clk`` flops. Each
-``scan_out`` bit is the output of the last flop of its chain, so it is not
-specified in functional mode, in reset or out of it.
+``scan_out`` bit is the last flop of its chain gated by ``test_mode``, so it
+is 0 in functional mode.
 
 3 Program execution
 ===================

@@ -280,6 +280,8 @@ module onagadori_tb;
             fail("aud_out data not zero while the core is in reset");
           if (sts_irq_s !== 1'b0 || sts_err_s !== 1'b0)
             fail("sts_irq or sts_err high while the core is in reset");
+          if (scan_out !== '0)
+            fail("scan_out not zero while the core is in reset");
           if (host_rx_ready !== 1'b0 || host_tx_valid !== 1'b0)
             fail("host_rx_ready or host_tx_valid high while the core is in reset");
           if (host_reset_window)
