@@ -203,50 +203,64 @@ unit and the FIFOs.
 9 Floorplan
 ===========
 
-The outline is a rectangle of aspect 1.6:1 with its long edge south, sized
-at 62% utilization of the synthesized cell area plus the SRAM area. The
-outline, the macro placement and the pin order are fixed at RTL freeze and
-recorded here then.
+9.1 Outline
+-----------
 
-The SRAMs stand along the core's edges with their pin edges toward the
-logic, and no macro stands in the middle of the south edge, where the pins
-are. The first placement is given below.
+The outline is a rectangle of aspect 1.6:1 with its long edge south, sized
+at 62% utilization of the synthesized cell area plus the SRAM area. At
+``LANES`` = 2 the cells take 1.277 mm2 and the SRAMs 0.938 mm2, so the core
+is 2,391.36 x 1,496.88 um inside a die of 2,411.52 x 1,519.56 um (run
+record ``runs/first_pass.rst``). This outline, the macro placement below
+and the pin order of ``flow/pin_order.txt`` are frozen with the RTL.
+
+9.2 Macro placement
+-------------------
+
+The plan's first arrangement put two program banks and two data banks in
+the north row, which needs 2 x 784.48 + 2 x 416.64 + 3 x 40 = 2,522 um and
+fits only a core built for 1.55 mm2 of cells or more. The 2,391 um core of
+1.277 mm2 is too narrow, so the arrangement was changed as follows.
 
 ============================ ============================== ================= ==============
 Place                        Instances                      Orientation       Pins face
 ============================ ============================== ================= ==============
-north edge, west corner      ``u_dm_x0``                    as drawn          south
-north edge, centre           ``u_pm0``, ``u_pm1``           as drawn          south
-north edge, east corner      ``u_dm_y0``                    as drawn          south
-west edge                    ``u_dm_x1``, ``u_dm_x2``       turned 90 degrees east
-east edge                    ``u_dm_y1``, ``u_dm_y2``       turned 90 degrees west
-south edge, west corner      ``u_dm_x3``                    mirrored in x     north
-south edge, east corner      ``u_dm_y3``                    mirrored in x     north
+north edge, centre           ``u_pm0``, ``u_pm1``           R0                south
+west edge, from the north    ``u_dm_x0``, ``u_dm_x1``,      R90               east
+corner                       ``u_dm_x2``
+east edge, from the north    ``u_dm_y0``, ``u_dm_y1``,      R270              west
+corner                       ``u_dm_y2``
+south edge, west of the pins ``u_dm_x3``                    MX                north
+south edge, east of the pins ``u_dm_y3``                    MX                north
 ============================ ============================== ================= ==============
 
 Macros are placed flush with the core edge and 40 um apart side by side.
-Where a corner macro's pin edge faces the end of a column, the channel is at
-least 100 um wide, because the capture registers of about half its data
-bits are placed there. The west column then needs 2 x 191.34 + 2 x 416.64 +
-40 + 2 x 100 = 1,456 um of height, and the north row 2 x 784.48 + 2 x
-416.64 + 3 x 40 = 2,522 um of width. At 62% these fit a core built for
-1.55 mm2 of cells or more (2,534 x 1,584 um), DR-12.
+Each column of three turned banks is 3 x 416.64 + 2 x 40 = 1,329.9 um tall
+and ends 167.0 um above the core's south edge. The fourth bank of each
+memory stands in the south row beside the column's foot, 100 um from it,
+so that the capture registers of the lowest column bank have a channel.
+The ports have the 935 um between the two south banks, 3.98 um apart.
 
 The fetch unit, the fetch queue and the pair checker sit below the program
 banks. The register files, bypass network and MAC units sit in the centre,
 with the load alignment between them and the crossbar, whose bank registers
 sit at each data bank's pins. The host link, audio FIFOs and status outputs
 sit in a band along the south edge beside their pins. Pins use Metal2 and
-Metal4 on the south edge between the two corner macros.
+Metal4 on the south edge between the two south banks. The two corners below
+the column feet are placement blockages, because cells placed there
+congested global routing.
 
-The power grid has Metal1 rails, horizontal Metal5 straps and vertical
-TopMetal1 straps, which are the block's supply pins. The SRAMs' supply pins
-are Metal4 stripes across the pin edge. Over the north and south rows they
-are vertical and are joined by the Metal5 straps. Over the turned macros of
-the columns they are horizontal, and at least two VDD and two VSS
-TopMetal1 straps cross each macro with via stacks (DR-11). ``VDD!`` and
-``VDDARRAY!`` are both on VDD. Signals use Metal2 to TopMetal1. TopMetal2
-belongs to the chip.
+9.3 Power grid
+--------------
+
+The power grid has Metal1 rails and vertical TopMetal1 straps at a pitch of
+32.8 um, which are the block's supply pins. Over the cells there are no
+Metal5 straps, because they blocked the Metal1 to TopMetal1 via stacks. The
+SRAMs' supply pins are Metal4 stripes across the pin edge. Over the program
+banks and the south banks they are vertical and are joined by Metal5 straps
+at a pitch of 20 um. Over the turned banks of the columns they are
+horizontal, and at least five VDD and five VSS TopMetal1 straps cross each
+bank with via stacks (DR-11). ``VDD!`` and ``VDDARRAY!`` are both on VDD.
+Signals use Metal2 to TopMetal1. TopMetal2 belongs to the chip.
 
 10 Kit update by ECO
 ====================
