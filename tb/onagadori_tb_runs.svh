@@ -287,6 +287,9 @@
     payload.push_back(RV_EBREAK);
     send_packet(PKT_PROGRAM, manifest[1], payload);
     expect_status(1'b1, 0, EVENT_REFUSED, "STATUS after PROGRAM while running");
+    payload.delete();
+    send_packet(PKT_PROGRAM, manifest[1], payload);
+    expect_status(1'b1, 0, EVENT_REFUSED, "STATUS after an empty PROGRAM while running");
 
     // bad marker, then words to discard, then RESYNC
     host_send_queue.push_back(32'h5500_0000);
@@ -316,6 +319,89 @@
     wait_halt(int'(manifest[9]), "host");
     cfg_write(CFG_CONTROL, 32'h0);
     finish_case("host");
+
+    transmit_order();
+  endtask
+
+  //----------------------------------------------------------------------------
+  // Transmit order behind queued mailbox packets
+  //----------------------------------------------------------------------------
+  // The program writes MBOX_OUT six times, waits for one MBOX_IN word, writes
+  // MBOX_OUT six more times and halts. The host takes nothing while each
+  // group is written. Six packets fill the transmit FIFO and the framer's
+  // output register, hold one in the packet writer and leave one waiting,
+  // so a CFG_READ, and later the halt, arrive behind a waiting mailbox packet.
+  localparam int ORDER_GROUP  = 6;
+  localparam int ORDER_SETTLE = 200;
+
+  task automatic release_after_mailbox(int mailbox_count, string what);
+    realtime limit;
+    host_tx_take_limit = -1;
+    limit = $realtime + REPLY_TIMEOUT_NS;
+    while (reply_queue.size() == 0) begin
+      @(posedge host_clk);
+      if ($realtime > limit) fail($sformatf("%s: no reply", what));
+    end
+    if (mailbox_out_words.size() != mailbox_count)
+      fail($sformatf("%s: reply after %0d of %0d mailbox packets", what, mailbox_out_words.size(),
+                     mailbox_count));
+  endtask
+
+  task automatic transmit_order();
+    logic [31:0] words[$];
+    logic [31:0] payload[$];
+    HostPacket   packet;
+    int          halt_pc;
+
+    $display("transmit order behind queued mailbox packets");
+    words.push_back(rv_lui(1, 20'h00004));
+    for (int k = 0; k < 2 * ORDER_GROUP; k++) begin
+      if (k == ORDER_GROUP) words.push_back(rv_lw(3, 1, 'h10));
+      words.push_back(rv_addi(2, 0, 'h700 + k));
+      words.push_back(rv_sw(2, 1, 'h14));
+    end
+    halt_pc = 4 * words.size();
+    words.push_back(RV_EBREAK);
+    write_words(PKT_PROGRAM, 0, PROGRAM_WORDS, words);
+    cfg_write(CFG_START_PC, 32'h0);
+    wait_host_sent();
+    mailbox_out_words.delete();
+
+    // a reply behind the first group, with the core waiting on MBOX_IN
+    host_tx_take_limit = 0;
+    cfg_write(CFG_CONTROL, 32'h1);
+    wait_host_sent();
+    wait_running("mailbox program");
+    repeat (ORDER_SETTLE) @(posedge clk);
+    send_request(PKT_CFG_READ, CFG_CONTROL, 4);
+    wait_host_sent();
+    repeat (ORDER_SETTLE) @(posedge clk);
+    release_after_mailbox(ORDER_GROUP, "CFG_READ behind the mailbox");
+    expect_reply(PKT_CFG_DATA, 4, CFG_CONTROL, "CFG_READ behind the mailbox", packet);
+    check_equal(packet.words[CFG_CONTROL], 32'h1, "CONTROL behind the mailbox");
+    check_status(packet.words[CFG_STATUS], 1'b1, 0, EVENT_NONE, "STATUS register behind the mailbox");
+
+    // the halt and a reply behind the second group
+    host_tx_take_limit = 0;
+    payload.push_back(32'h0);
+    send_packet(PKT_MAILBOX_IN, 0, payload);
+    wait_host_sent();
+    repeat (ORDER_SETTLE) @(posedge clk);
+    if (sts_halt_s !== 1'b1) $display("mailbox program did not halt with the transmit path blocked");
+    send_request(PKT_CFG_READ, CFG_CONTROL, 4);
+    wait_host_sent();
+    repeat (ORDER_SETTLE) @(posedge clk);
+    release_after_mailbox(2 * ORDER_GROUP, "halt behind the mailbox");
+    wait_halt(1, "mailbox program");
+    expect_reply(PKT_CFG_DATA, 4, CFG_CONTROL, "CFG_READ behind the halt", packet);
+    check_equal(packet.words[CFG_CONTROL], 32'h0, "CONTROL behind the halt");
+    check_status(packet.words[CFG_STATUS], 1'b0, 1, EVENT_NONE, "STATUS register behind the halt");
+    check_equal(packet.words[CFG_HALT_PC], 32'(halt_pc), "HALT_PC behind the halt");
+
+    check_halted(1, halt_pc, "mailbox program");
+    foreach (mailbox_out_words[k])
+      check_equal(mailbox_out_words[k], 32'h700 + k, $sformatf("mailbox program word %0d", k));
+    expect_no_packet("after the mailbox program");
   endtask
 
   //----------------------------------------------------------------------------

@@ -2,13 +2,14 @@
 # addressing.S : vector alignment, linear, modulo and bit-reversed modes
 #==============================================================================
 
-        .equ PATTERN,   0x0000
-        .equ STORES,    0x0300
-        .equ RING,      0x0400
-        .equ RING_LEN,  20
-        .equ REVERSE,   0x0600
-        .equ YPATTERN,  0x2000
-        .equ RESULTS,   0x3000
+        .equ PATTERN,      0x0000
+        .equ STORES,       0x0300
+        .equ RING,         0x0400
+        .equ RING_LEN,     20
+        .equ REVERSE,      0x0600
+        .equ BIG_REVERSE,  0x0800
+        .equ YPATTERN,     0x2000
+        .equ RESULTS,      0x3000
         .equ EXPECT_CAUSE, 3
 
         li      x1, RESULTS
@@ -187,6 +188,78 @@
         sw      x13, 208(x31)
 
 #------------------------------------------------------------------------------
+# Base written after the address
+#------------------------------------------------------------------------------
+
+        li      x1, RING_LEN
+        pset    p0.length, x1
+        li      x1, 1
+        pset    p0.mode, x1
+        li      x2, 2 * LANES
+        pset    p0.step, x2
+        li      x1, RING + 4
+        pset    p0.address, x1
+        li      x1, RING
+        pset    p0.base, x1
+        .rept   8
+        vld     v10, (p0)
+        vst     v10, (p7)
+        .endr
+        pget    x15, p0
+        sw      x15, 216(x31)
+
+#------------------------------------------------------------------------------
+# Bit-reversed order over 1 KB
+#------------------------------------------------------------------------------
+
+        li      x1, 0x400
+        pset    p0.length, x1
+        li      x1, 2
+        pset    p0.mode, x1
+        li      x2, 0x200
+        pset    p0.step, x2
+        li      x1, BIG_REVERSE + 0x200
+        pset    p0.address, x1
+        li      x1, BIG_REVERSE
+        pset    p0.base, x1
+        li      x13, 0
+
+        # The fence starts a new issue group, and pget cannot pair with the
+        # vld, so every post-modify here runs in slot 0.
+        .rept   12
+        fence
+        vld     v13, (p0)
+        pget    x12, p0
+        vst     v13, (p7)
+        add     x13, x13, x12
+        slli    x13, x13, 1
+        .endr
+        sw      x13, 220(x31)
+
+#------------------------------------------------------------------------------
+# v8 written by the second slot
+#------------------------------------------------------------------------------
+
+        li      x1, PATTERN
+        pset    p1.address, x1
+        li      x1, PATTERN + 0x24
+        pset    p2.address, x1
+        li      x2, 2 * LANES
+        pset    p1.step, x2
+        pset    p2.step, x2
+        pset    p2.mode, x0
+
+        # A pset never pairs with the instruction after it, so each pair of
+        # loads starts an issue group and v8 is written from slot 1.
+        .rept   3
+        pset    p1.mode, x0
+        vld     v7, (p1)
+        vld     v8, (p2)
+        vst     v7, (p7)
+        vst     v8, (p7)
+        .endr
+
+#------------------------------------------------------------------------------
 # Linear through mode 3, and an odd address
 #------------------------------------------------------------------------------
 
@@ -231,6 +304,13 @@
         .set    index, 0
         .rept   80
         .half   0x6600 + index
+        .set    index, index + 1
+        .endr
+
+        .data   BIG_REVERSE
+        .set    index, 0
+        .rept   512
+        .half   0x7000 + index
         .set    index, index + 1
         .endr
 

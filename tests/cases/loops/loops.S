@@ -165,6 +165,27 @@ level1_end:
         sw      x13, 28(x31)
 
 #------------------------------------------------------------------------------
+# Three levels, innermost body of two
+#------------------------------------------------------------------------------
+
+        li      x16, 0
+        li      x17, 0
+        loopi   3, outer3_end
+        addi    x16, x16, 1
+        loopi   2, middle3_end
+        addi    x17, x17, 7
+        loopi   4, inner3_end
+        addi    x16, x16, 5
+inner3_end:
+        addi    x17, x17, 1
+middle3_end:
+        slli    x17, x17, 1
+outer3_end:
+        addi    x16, x16, 100
+        sw      x16, 36(x31)
+        sw      x17, 40(x31)
+
+#------------------------------------------------------------------------------
 # Count 1, single instruction, and a loop right after a loop end
 #------------------------------------------------------------------------------
 
