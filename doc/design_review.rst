@@ -81,7 +81,33 @@ R2-6   medium   Registered ready inputs present an output word ``aud_out*_ready`
                                                                timed within the input budget
 ====== ======== ============================================== ============================================== ======================================
 
-3 Status
+3 Review of the changed floorplan
+=================================
+
+At ``LANES`` = 2 the planned north row of four banks did not fit, and the
+floorplan was changed (specification, section 9). The change was reviewed
+in the same way, by a reviewer who had only the requirements and the
+specification. The faults shown are below. The reviewer's other checks
+(outline, placeable area, orientations against the LEF, SRAM pin access,
+channel and pocket routing, SRAM capture and hold, slot-select and ready
+paths, TopMetal1 straps over the turned banks, static IR drop of the cell
+rails) found no fault.
+
+====== ======== ============================================== ============================================== ======================================
+ID     Severity Failing case                                   Fix                                            Test or run
+====== ======== ============================================== ============================================== ======================================
+FR-1   medium   The changed floorplan states a pin window of   The window, bank positions and the 30 um       floorplan check in CI (pin sides and
+                935 um, but the south banks leave 975.4 um; a  clearance of the placed pins are stated in the order)
+                pin script or check built on either number     specification, section 9.2
+                misses the other
+FR-2   low      The bank of u_dm_x0 is 1.74 to 1.94 mm from    Budget restated as 1.9 mm and about 3.7 ns of  placed and routed timing, class
+                the MAC operand registers, beyond the 1.5 mm   7.3 ns                                         sram_read
+                of the timing budget
+FR-3   low      The planned arrangement fits from 1.53 mm2 of  Number corrected; the conclusion for LANES 2   none needed
+                cells, not 1.55 mm2                            is unchanged
+====== ======== ============================================== ============================================== ======================================
+
+4 Status
 ========
 
 The status of each test is given in the project README's table of results

@@ -178,8 +178,8 @@ register to SRAM address and data pins    setup is negative, hold is 0.89 ns at 
                                           met by the same early SRAM clock (DR-13)
 queue head to slot-select registers       predecoded fields only, at most 8 gate levels
 loop-end hit to program address           a registered select on a four-input mux
-bank register to MAC operand register     about 1.5 mm of buffered wire, an 8-to-1 mux, alignment
-                                          and the bypass mux
+bank register to MAC operand register     up to 1.9 mm of buffered wire (``u_dm_x0`` to the centre),
+                                          an 8-to-1 mux, alignment and the bypass mux, about 3.7 ns
 MAC accumulate                            one 40-bit add with its feedback in one cycle
 integer multiply                          two stages, because one needs about 7.5 ns (DR-14)
 ports                                     flops at the pins, no logic in between
@@ -218,7 +218,7 @@ and the pin order of ``flow/pin_order.txt`` are frozen with the RTL.
 
 The plan's first arrangement put two program banks and two data banks in
 the north row, which needs 2 x 784.48 + 2 x 416.64 + 3 x 40 = 2,522 um and
-fits only a core built for 1.55 mm2 of cells or more. The 2,391 um core of
+fits only a core built for 1.53 mm2 of cells or more. The 2,391 um core of
 1.277 mm2 is too narrow, so the arrangement was changed as follows.
 
 ============================ ============================== ================= ==============
@@ -238,7 +238,9 @@ Each column of three turned banks is 3 x 416.64 + 2 x 40 = 1,329.9 um tall
 and ends 167.0 um above the core's south edge. The fourth bank of each
 memory stands in the south row beside the column's foot, 100 um from it,
 so that the capture registers of the lowest column bank have a channel.
-The ports have the 935 um between the two south banks, 3.98 um apart.
+The south banks span x = 291.34 to 707.98 um and 1,683.38 to 2,100.02 um
+of the core, which leaves a window of 975.4 um. The 234 ports are placed
+from 738.1 to 1,673.5 um, about 30 um clear of each bank, 3.98 um apart.
 
 The fetch unit, the fetch queue and the pair checker sit below the program
 banks. The register files, bypass network and MAC units sit in the centre,
