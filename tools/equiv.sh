@@ -2,11 +2,12 @@
 #==============================================================================
 # equiv.sh : eqcheck of a synthesized netlist against the RTL
 #==============================================================================
-# equiv.sh FILE_LIST NETLIST STAGES WORK_DIR
+# equiv.sh FILE_LIST NETLIST STAGES WORK_DIR [scan]
 set -euo pipefail
 list=$1
 netlist=$2
 stages=$3
+scan=${5:-}
 top=onagadori_dsp
 threads=${FLOW_THREADS:-4}
 
@@ -40,7 +41,15 @@ lib_flags=()
 for lib in "${libs[@]}"; do
     lib_flags+=(--lib "$lib")
 done
-gatesyn ref --top $top "${lib_flags[@]}" --threads "$threads" \
+# A netlist with scan chains is compared with scan_en held low. Its chain
+# outputs are taken off both sides, since the RTL ties them low.
+ref_flags=()
+constants=""
+if [ "$scan" = "scan" ]; then
+    ref_flags+=(--remove-port scan_out)
+    constants="constants: {scan_en: 0}"
+fi
+gatesyn ref --top $top "${lib_flags[@]}" "${ref_flags[@]}" --threads "$threads" \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${sources[@]}" > "$work/ref.log" 2>&1
 
 # An x of the RTL may take either value where the findings name one
@@ -66,6 +75,7 @@ clock: [clk, host_clk]
 reset: {rst_n: 0, host_rst_n: 0}
 reset_cycles: 32
 control_rule: off
+$constants
 hints: ['in/stages']
 threads: $threads
 budget_wall_s: 3600

@@ -18,6 +18,9 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # $(LAYOUT) LOG SCRIPT runs one script of OpenROAD commands
 LAYOUT = tools/layout.sh
 
+# Settings that only laypnr takes, sourced by the flow at named steps
+export FLOW_HOOKS := tools/hooks
+
 #------------------------------------------------------------------------------
 # Equivalence
 #------------------------------------------------------------------------------
