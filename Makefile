@@ -11,6 +11,7 @@ FLOW     := build/flow
 STAMPS   := $(FLOW)/stamps
 LOGS     := $(FLOW)/logs
 NETLIST  := $(FLOW)/synth/$(TOP).v
+GDS      := $(FLOW)/$(TOP).gds
 
 export FLOW_DIR      := $(FLOW)
 export FLOW_THREADS  := $(THREADS)
@@ -19,7 +20,7 @@ export FLOW_NETLIST  := $(NETLIST)
 
 LAYOUT_COMMON := flow/setup.tcl $(SDC)
 
-.PHONY: all synth floorplan scan pdn global place timing early picture check check_selftest equiv clean FORCE
+.PHONY: all synth floorplan scan pdn global place cts groute droute eco final gds timing early picture check check_selftest check_flow check_flow_selftest ci-flow views equiv equiv_routed clean FORCE
 
 all: place
 
@@ -52,6 +53,12 @@ scan:      $(FLOW)/2_scan.odb
 pdn:       $(FLOW)/3_pdn.odb
 global:    $(FLOW)/4_global.odb
 place:     $(FLOW)/5_place.odb
+cts:       $(FLOW)/6_cts.odb
+groute:    $(FLOW)/7_groute.odb
+droute:    $(FLOW)/8_route.odb
+eco:       $(FLOW)/9_eco.odb
+final:     $(FLOW)/10_final.odb
+gds:       $(GDS)
 
 $(STAMPS)/floorplan: $(NETLIST) FORCE
 	@flow/stamp.sh $@ $(LAYOUT_COMMON) flow/floorplan.tcl flow/pin_order.txt $(NETLIST)
@@ -68,6 +75,21 @@ $(STAMPS)/global: $(FLOW)/3_pdn.odb FORCE
 $(STAMPS)/place: $(FLOW)/4_global.odb FORCE
 	@flow/stamp.sh $@ $(LAYOUT_COMMON) flow/place.tcl flow/report.tcl $<
 
+$(STAMPS)/cts: $(FLOW)/5_place.odb FORCE
+	@flow/stamp.sh $@ $(LAYOUT_COMMON) flow/cts.tcl flow/report.tcl $(wildcard $(FLOW_HOOKS)/cts*.tcl) $<
+
+$(STAMPS)/groute: $(FLOW)/6_cts.odb FORCE
+	@flow/stamp.sh $@ $(LAYOUT_COMMON) flow/groute.tcl flow/report.tcl $<
+
+$(STAMPS)/droute: $(FLOW)/7_groute.odb FORCE
+	@flow/stamp.sh $@ $(LAYOUT_COMMON) flow/droute.tcl flow/extract.tcl $<
+
+$(STAMPS)/eco: $(FLOW)/8_route.odb FORCE
+	@flow/stamp.sh $@ $(LAYOUT_COMMON) flow/eco.tcl flow/extract.tcl flow/report.tcl $<
+
+$(STAMPS)/final: $(FLOW)/9_eco.odb FORCE
+	@flow/stamp.sh $@ $(LAYOUT_COMMON) flow/final.tcl flow/report.tcl $<
+
 $(FLOW)/1_floorplan.odb: $(STAMPS)/floorplan
 	$(LAYOUT) $(LOGS)/1_floorplan.log flow/floorplan.tcl
 
@@ -82,6 +104,33 @@ $(FLOW)/4_global.odb: $(STAMPS)/global
 
 $(FLOW)/5_place.odb: $(STAMPS)/place
 	$(LAYOUT) $(LOGS)/5_place.log flow/place.tcl
+
+$(FLOW)/6_cts.odb: $(STAMPS)/cts
+	$(LAYOUT) $(LOGS)/6_cts.log flow/cts.tcl
+
+$(FLOW)/7_groute.odb: $(STAMPS)/groute
+	$(LAYOUT) $(LOGS)/7_groute.log flow/groute.tcl
+
+# Each routed stage is extracted in a session of its own
+$(FLOW)/8_route.odb: $(STAMPS)/droute
+	$(LAYOUT) $(LOGS)/8_route.log flow/droute.tcl
+	EXTRACT_STAGE=8_route $(LAYOUT) $(LOGS)/8_route_extract.log flow/extract.tcl
+
+$(FLOW)/9_eco.odb: $(STAMPS)/eco
+	$(LAYOUT) $(LOGS)/9_eco.log flow/eco.tcl
+	EXTRACT_STAGE=9_eco $(LAYOUT) $(LOGS)/9_eco_extract.log flow/extract.tcl
+
+$(FLOW)/10_final.odb: $(STAMPS)/final
+	$(LAYOUT) $(LOGS)/10_final.log flow/final.tcl
+
+#------------------------------------------------------------------------------
+# GDS
+#------------------------------------------------------------------------------
+# KLayout streams the final DEF out with the cells' and SRAMs' layouts
+$(GDS): $(FLOW)/10_final.odb flow/gds_merge.py
+	klayout -zz -rd in_def=$(FLOW)/10_final.def -rd out_gds=$@ -r flow/gds_merge.py \
+	    > $(LOGS)/gds.log 2>&1 || { tail -n 20 $(LOGS)/gds.log; exit 1; }
+	@tail -n 1 $(LOGS)/gds.log
 
 # Timing reports of the placed design alone
 timing: $(FLOW)/5_place.odb
@@ -98,15 +147,15 @@ early: $(FLOW)/5_place.odb
 	    signoff run signoff/$(TOP).toml --early $(FLOW)/5_place.def; \
 	fi
 
-picture: doc/$(TOP)_placed.png
+picture: doc/$(TOP)_routed.png
 
 # Drawn large so that the cells show, then reduced to a small palette by
 # ImageMagick (Debian's imagemagick; /usr/bin ahead of any other convert)
-doc/$(TOP)_placed.png: $(FLOW)/5_place.odb flow/picture.tcl
+doc/$(TOP)_routed.png: $(FLOW)/10_final.odb flow/picture.tcl
 	mkdir -p doc $(FLOW)/reports
-	PICTURE=$(FLOW)/reports/placed_large.png QT_QPA_PLATFORM=offscreen \
+	PICTURE=$(FLOW)/reports/routed_large.png PICTURE_DEF=$(FLOW)/10_final.def QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
-	/usr/bin/convert $(FLOW)/reports/placed_large.png -resize 640x -colors 32 PNG8:$@
+	/usr/bin/convert $(FLOW)/reports/routed_large.png -resize 640x -colors 32 PNG8:$@
 
 check: $(FLOW)/5_place.odb
 	$(LAYOUT) $(LOGS)/check_floorplan.log flow/check_floorplan.tcl
@@ -122,7 +171,113 @@ check_selftest: $(FLOW)/5_place.odb
 equiv: $(NETLIST)
 	$(EQUIVALENCE) $(RTL_LIST) $(NETLIST) $(FLOW)/synth/stages $(FLOW)/equiv
 
+#------------------------------------------------------------------------------
+# Hand-off views
+#------------------------------------------------------------------------------
+VIEWS := build/views
+
+views: $(GDS) $(FLOW)/10_final.odb
+	mkdir -p $(VIEWS)
+	cp $(GDS) $(VIEWS)/$(TOP).gds
+	cp $(FLOW)/10_final.v $(VIEWS)/$(TOP).v
+	cp $(FLOW)/10_final.spef $(VIEWS)/$(TOP).spef
+	cp $(SDC) $(VIEWS)/$(TOP).sdc
+	grep -v '^[[:space:]]*set_driving_cell' $(SDC) > $(VIEWS)/$(TOP)_views.sdc
+	for step in abstract slow typ fast; do \
+	    VIEW_DIR=$(VIEWS) VIEW_STEP=$$step $(LAYOUT) $(LOGS)/views_$$step.log flow/views.tcl || exit 1; \
+	done
+	@ls $(VIEWS)
+
+#------------------------------------------------------------------------------
+# Routed design check and CI flow
+#------------------------------------------------------------------------------
+check_flow: $(FLOW)/10_final.odb
+	$(LAYOUT) $(LOGS)/check_flow.log flow/check_flow.tcl > /dev/null; \
+	    status=$$?; grep -h '^check_flow' $(LOGS)/check_flow.log; exit $$status
+
+check_flow_selftest: $(FLOW)/10_final.odb
+	LAYOUT="$(LAYOUT)" flow/check_selftest.sh tests/cases/flow_mutations.txt flow/check_flow.tcl
+
+# Full-size flow through detailed routing, its check and the proof of its
+# netlist, with the wall time at the end
+ci-flow:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory check_flow && $(MAKE) --no-print-directory equiv_routed; \
+	status=$$?; \
+	echo "ci-flow: $$(( ($$(date +%s) - start + 59) / 60 )) minutes, exit $$status"; \
+	exit $$status
+
+# The routed netlist, with scan_en held low and the chain outputs left out
+equiv_routed: $(FLOW)/10_final.odb
+	$(EQUIVALENCE) $(RTL_LIST) $(FLOW)/10_final_func.v $(FLOW)/synth/stages $(FLOW)/equiv_routed scan
+
 clean:
-	rm -rf $(FLOW)/synth $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.v $(STAMPS) $(LOGS) $(FLOW)/reports $(FLOW)/equiv
+	rm -rf $(FLOW)/synth $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.v $(FLOW)/*.spef $(GDS) $(STAMPS) $(LOGS) \
+	    $(FLOW)/reports $(FLOW)/equiv $(FLOW)/equiv_routed $(VIEWS)
 
 FORCE:
+
+#==============================================================================
+# Own checks beside sign-off
+#==============================================================================
+# These read what the flow has built and build nothing: run each after the
+# stage that it reads. Each has a selftest that must fail on a bad input.
+include tools/sim.mk
+
+CHECKS := build/checks
+
+.PHONY: scan-sim scan-sim-selftest reset-sim reset-sim-selftest target-checks target-checks-selftest
+
+#------------------------------------------------------------------------------
+# Scan shift simulation of the stitched netlist
+#------------------------------------------------------------------------------
+SCAN_NETLIST ?= $(FLOW)/5_place.v
+SCAN_REPORT  ?= $(FLOW)/reports/scan_chains.txt
+
+scan-sim:
+	GATE_SIMULATE="$(GATE_SIMULATE)" python3 scripts/scan_sim.py \
+	    --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) --work $(CHECKS)/scan
+
+scan-sim-selftest:
+	mkdir -p $(CHECKS)/scan_bad
+	python3 tests/scan/swap_links.py $(SCAN_NETLIST) $(SCAN_REPORT) $(CHECKS)/scan_bad/swapped.v
+	tests/expect_failure.sh scan-sim-selftest 'FAIL chain (1|2):' \
+	    env GATE_SIMULATE="$(GATE_SIMULATE)" python3 scripts/scan_sim.py \
+	    --netlist $(CHECKS)/scan_bad/swapped.v --report $(SCAN_REPORT) --work $(CHECKS)/scan_bad
+
+#------------------------------------------------------------------------------
+# Four-state reset run of the RTL
+#------------------------------------------------------------------------------
+reset-sim:
+	RTL_SIMULATE="$(RTL_SIMULATE)" python3 scripts/reset_sim.py --files $(RTL_LIST) --work $(CHECKS)/reset
+
+RESET_FAULT := tests/faults/stream_in_ready_reset.patch
+
+reset-sim-selftest:
+	tests/expect_failure.sh reset-sim-selftest 'FAIL aud_in[01]_ready is x' \
+	    env RTL_SIMULATE="$(RTL_SIMULATE)" python3 scripts/reset_sim.py --files $(RTL_LIST) \
+	    --work $(CHECKS)/reset_bad --fault $(RESET_FAULT)
+
+#------------------------------------------------------------------------------
+# Targets that sign-off does not measure
+#------------------------------------------------------------------------------
+# Placed utilization, pins and chains are held by 'make check'
+TARGET_DB ?= $(FLOW)/5_place.odb
+
+target-checks:
+	@mkdir -p $(CHECKS)/logs
+	TARGET_DB=$(TARGET_DB) $(LAYOUT) $(CHECKS)/logs/target_checks.log scripts/target_checks.tcl > /dev/null; \
+	    status=$$?; grep -h '^target_checks' $(CHECKS)/logs/target_checks.log; exit $$status
+
+# A netlist with a tenth of its cells removed, and a stock clock tree
+target-checks-selftest:
+	mkdir -p $(CHECKS)/targets_bad
+	python3 tests/targets/shrunk_netlist.py $(NETLIST) $(CHECKS)/targets_bad/shrunk.v
+	tests/expect_failure.sh target-checks-selftest 'FAIL outline_rule' --log $(CHECKS)/targets_bad/outline.log \
+	    env TARGET_DB=$(TARGET_DB) FLOW_NETLIST=$(CHECKS)/targets_bad/shrunk.v \
+	    $(LAYOUT) $(CHECKS)/targets_bad/outline.log scripts/target_checks.tcl
+	STOCK_TREE_DB=$(CHECKS)/targets_bad/stock_tree.odb \
+	    $(LAYOUT) $(CHECKS)/targets_bad/stock_tree.log tests/targets/stock_tree.tcl
+	tests/expect_failure.sh target-checks-selftest 'FAIL sram_clock_early/' --log $(CHECKS)/targets_bad/early_clock.log \
+	    env TARGET_DB=$(CHECKS)/targets_bad/stock_tree.odb \
+	    $(LAYOUT) $(CHECKS)/targets_bad/early_clock.log scripts/target_checks.tcl

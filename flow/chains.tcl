@@ -166,6 +166,12 @@ proc output_net {inst} {
 file mkdir $results/reports
 set report [open $results/reports/scan_chains.txt w]
 
+set db [ord::get_db]
+set test_mode [[$block findBTerm test_mode] getNet]
+if {$test_mode eq "NULL"} {
+    error "chains: port test_mode drives no net"
+}
+
 set index 0
 foreach chain $chains {
     if {[llength $chain] > $max_length} {
@@ -185,7 +191,19 @@ foreach chain $chains {
         set net [output_net $inst]
     }
 
-    # Chain output, in place of the RTL's constant
+    # Chain output, in place of the RTL's constant. An AND with test_mode
+    # keeps the port at 0 outside test mode, as the RTL's tie did, because
+    # the last flop of a chain may hold any value while its domain is in
+    # reset.
+    set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_2] "scan_out_gate_$index"]
+    lassign [[lindex $chain end] getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $test_mode
+    set net [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm X] connect $net
+
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     set old [$scan_out getNet]
     $scan_out disconnect

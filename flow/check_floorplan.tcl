@@ -36,16 +36,16 @@ set top_layer       TopMetal1
 
 # Orientation, the edge that the pins face, and the core edges it is flush with
 set plan {
-    u_dm_x0 {R0   south {north west}}
     u_pm0   {R0   south {north}}
     u_pm1   {R0   south {north}}
-    u_dm_y0 {R0   south {north east}}
+    u_dm_x0 {R90  east  {north west}}
     u_dm_x1 {R90  east  {west}}
     u_dm_x2 {R90  east  {west}}
+    u_dm_y0 {R270 west  {north east}}
     u_dm_y1 {R270 west  {east}}
     u_dm_y2 {R270 west  {east}}
-    u_dm_x3 {MX   north {south west}}
-    u_dm_y3 {MX   north {south east}}
+    u_dm_x3 {MX   north {south}}
+    u_dm_y3 {MX   north {south}}
 }
 
 #------------------------------------------------------------------------------
@@ -87,7 +87,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-set passes {sg13g2_buf_* A sg13g2_inv_* A}
+# The chain outputs pass an AND with test_mode on its A input, and hold
+# repair may put a delay cell where a buffer stood
+set passes {sg13g2_buf_* A sg13g2_inv_* A sg13g2_dlygate* A sg13g2_and2_* A}
 set clock_passes {sg13g2_buf_* A sg13g2_inv_* A sg13g2_slgcp_* CLK sg13g2_lgcp_* CLK}
 
 # The instance or port that drives a net, seen through the listed cells
@@ -147,6 +149,15 @@ if {$mutation ne ""} {
                     odb::dbBox_create $pin $layer $x [expr {[$die yMax] - $height}] [expr {$x + $width}] [$die yMax]
                 }
             }
+        }
+        move {
+            lassign $words wrapper dx
+            set inst [dict get $sram_of $wrapper]
+            set status [$inst getPlacementStatus]
+            $inst setPlacementStatus PLACED
+            lassign [$inst getLocation] x y
+            $inst setLocation [expr {$x + int($dx * $dbu)}] $y
+            $inst setPlacementStatus $status
         }
         cell_in_halo {
             set inst [lindex $cells 0]
@@ -267,6 +278,13 @@ foreach first $wrappers {
             if {[dict get $side_of $lower] eq "north" || [dict get $side_of $upper] eq "south"} {
                 set needed $channel
             }
+        } elseif {$dx > 0 && $dy < 0} {
+            # Side by side with overlapping heights: the same for east and west
+            set western [expr {[$a xMin] < [$b xMin] ? $first : $second}]
+            set eastern [expr {$western eq $first ? $second : $first}]
+            if {[dict get $side_of $western] eq "east" || [dict get $side_of $eastern] eq "west"} {
+                set needed $channel
+            }
         }
         set space [expr {max($dx, $dy)}]
         verdict spacing/$first/$second [expr {$space >= $needed - 0.001}] \
@@ -345,7 +363,7 @@ foreach cell $cells {
     set name [[$cell getMaster] getName]
     if {[$cell findITerm SCD] ne "NULL"} {
         lappend flops $cell
-    } elseif {[string match sg13g2_df* $name] || [string match sg13g2_dl* $name]} {
+    } elseif {[string match sg13g2_df* $name] || ([string match sg13g2_dl* $name] && ![string match sg13g2_dlygate* $name])} {
         lappend plain [$cell getName]
     }
 }
@@ -446,7 +464,8 @@ while {[llength $queue]} {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set pin_name [[$iterm getMTerm] getName]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match sg13g2_dlygate* $master]} {
             set output [$inst findITerm X]
             if {$output eq "NULL"} {
                 set output [$inst findITerm Y]

@@ -63,19 +63,21 @@ set_routing_layers -signal $routing_layers -clock $routing_layers
 #------------------------------------------------------------------------------
 # SRAMs
 #------------------------------------------------------------------------------
-# Each wrapper holds one macro, u_macro. The plan's arrangement by wrapper,
-# with the orientation that turns the pin edge toward the logic.
+# Each wrapper holds one macro, u_macro. The program banks stand in the
+# middle of the north edge. Each data memory stands in a column of three
+# turned banks, flush with the north corner, and its fourth bank in the south
+# row beside the column's foot, mirrored so that its pins face north.
 set arrangement {
-    u_dm_x0 {north_west  R0}
-    u_pm0   {north_left  R0}
-    u_pm1   {north_right R0}
-    u_dm_y0 {north_east  R0}
-    u_dm_x1 {west_upper  R90}
-    u_dm_x2 {west_lower  R90}
-    u_dm_y1 {east_upper  R270}
-    u_dm_y2 {east_lower  R270}
-    u_dm_x3 {south_west  MX}
-    u_dm_y3 {south_east  MX}
+    u_pm0   {north_left    R0}
+    u_pm1   {north_right   R0}
+    u_dm_x0 {west_top      R90}
+    u_dm_x1 {west_middle   R90}
+    u_dm_x2 {west_bottom   R90}
+    u_dm_y0 {east_top      R270}
+    u_dm_y1 {east_middle   R270}
+    u_dm_y2 {east_bottom   R270}
+    u_dm_x3 {south_west    MX}
+    u_dm_y3 {south_east    MX}
 }
 set gap     40.0
 set channel 100.0
@@ -109,42 +111,48 @@ set middle [expr {($left + $right) / 2.0}]
 lassign [dict get $size u_dm_x0] bank_width bank_height
 lassign [dict get $size u_pm0] program_width program_height
 
-# Columns stand between the corner macros, centred in the free height
-set column_height [expr {2 * $bank_width + $gap}]
-set free_height   [expr {$core_height - 2 * $bank_height}]
-set column_bottom [expr {$bottom + $bank_height + ($free_height - $column_height) / 2.0}]
-set end_channel   [expr {($free_height - $column_height) / 2.0}]
-if {$end_channel < $channel} {
-    error [format "floorplan: channels at the column ends are %.1f um, below %.1f um" $end_channel $channel]
+# A turned bank is bank_height wide and bank_width tall
+set column_height [expr {3 * $bank_width + 2 * $gap}]
+set column_foot   [expr {$top - $column_height}]
+if {$column_foot < $bottom} {
+    error [format "floorplan: the columns need %.1f um of the core's %.1f um" $column_height $core_height]
 }
 
-set row_width [expr {2 * $program_width + 2 * $bank_width + 3 * $gap}]
-if {$row_width > $core_width} {
-    error [format "floorplan: the north row needs %.1f um of the core's %.1f um" $row_width $core_width]
+# The lowest column bank faces the south bank's end wherever the column
+# foot lies below the south row's top, so that corner gets the full channel.
+set south_offset [expr {$column_foot - $bottom < $bank_height + $channel ? $channel : $gap}]
+set south_west_x [expr {$left + $bank_height + $south_offset}]
+set south_east_x [expr {$right - $bank_height - $south_offset - $bank_width}]
+
+set program_left  [expr {$middle - $gap / 2 - $program_width}]
+set program_right [expr {$middle + $gap / 2 + $program_width}]
+if {$program_left - ($left + $bank_height) < $gap} {
+    error [format "floorplan: the program banks leave %.1f um beside the columns" \
+        [expr {$program_left - $left - $bank_height}]]
 }
 
 dict for {wrapper plan} $arrangement {
     lassign $plan place orientation
     switch $place {
-        north_west  { set x $left
-                      set y [expr {$top - $bank_height}] }
-        north_left  { set x [expr {$middle - $gap / 2 - $program_width}]
+        north_left  { set x $program_left
                       set y [expr {$top - $program_height}] }
         north_right { set x [expr {$middle + $gap / 2}]
                       set y [expr {$top - $program_height}] }
-        north_east  { set x [expr {$right - $bank_width}]
-                      set y [expr {$top - $bank_height}] }
-        west_upper  { set x $left
-                      set y [expr {$column_bottom + $bank_width + $gap}] }
-        west_lower  { set x $left
-                      set y $column_bottom }
-        east_upper  { set x [expr {$right - $bank_height}]
-                      set y [expr {$column_bottom + $bank_width + $gap}] }
-        east_lower  { set x [expr {$right - $bank_height}]
-                      set y $column_bottom }
-        south_west  { set x $left
+        west_top    { set x $left
+                      set y [expr {$top - $bank_width}] }
+        west_middle { set x $left
+                      set y [expr {$top - 2 * $bank_width - $gap}] }
+        west_bottom { set x $left
+                      set y $column_foot }
+        east_top    { set x [expr {$right - $bank_height}]
+                      set y [expr {$top - $bank_width}] }
+        east_middle { set x [expr {$right - $bank_height}]
+                      set y [expr {$top - 2 * $bank_width - $gap}] }
+        east_bottom { set x [expr {$right - $bank_height}]
+                      set y $column_foot }
+        south_west  { set x $south_west_x
                       set y $bottom }
-        south_east  { set x [expr {$right - $bank_width}]
+        south_east  { set x $south_east_x
                       set y $bottom }
     }
     set inst [dict get $sram_of $wrapper]
@@ -152,15 +160,15 @@ dict for {wrapper plan} $arrangement {
     $inst setPlacementStatus FIRM
     puts [format "floorplan: %-8s %-5s at %9.2f %9.2f" $wrapper $orientation $x $y]
 }
+puts [format "floorplan: column foot %.1f um above the core, south banks %.1f um from the columns" \
+    [expr {$column_foot - $bottom}] $south_offset]
 
-# Neighbours in the north row keep at least the plan's gap
-set north_row {u_dm_x0 u_pm0 u_pm1 u_dm_y0}
-foreach west [lrange $north_row 0 end-1] east [lrange $north_row 1 end] {
-    set west_edge [[[dict get $sram_of $west] getBBox] xMax]
-    set east_edge [[[dict get $sram_of $east] getBBox] xMin]
-    if {($east_edge - $west_edge) / double($dbu) < $gap} {
-        error "floorplan: $west and $east stand closer than $gap um"
-    }
+# The corners below the column feet open only into the gap between a column
+# and its south bank. The placer spreads central logic into them, whose
+# wires then crowd that gap, so both corners are kept free of cells.
+foreach {x_min x_max} [list $left $south_west_x [expr {$south_east_x + $bank_width}] $right] {
+    odb::dbBlockage_create $block [expr {round($x_min * $dbu)}] [expr {round($bottom * $dbu)}] \
+        [expr {round($x_max * $dbu)}] [expr {round($column_foot * $dbu)}]
 }
 
 # Rows are cut under each macro and its halo

@@ -11,7 +11,7 @@ source flow/setup.tcl
 set density 0.65
 
 estimate_parasitics -placement
-global_placement -timing_driven -density $density
+global_placement -timing_driven -routability_driven -density $density
 
 #------------------------------------------------------------------------------
 # Scan chains

@@ -1,5 +1,5 @@
 #==============================================================================
-# picture.tcl : small picture of the placed layout
+# picture.tcl : small picture of the layout
 #==============================================================================
 
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -9,7 +9,7 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
     read_lef $kit/sg13g2_sram/lef/$sram.lef
 }
-read_def $::env(FLOW_DIR)/5_place.def
+read_def $::env(PICTURE_DEF)
 
 # Cells, macros and pins, without the dense supply grid. At 2000 pixels
 # across the cells are large enough to be drawn.

@@ -22,8 +22,11 @@ repair_design -case_ports
 detailed_placement
 improve_placement
 
+# Setup repair sizes and buffers but keeps the synthesized logic and its pin
+# order, so that the routed netlist stays within reach of the equivalence
+# check. Rebuilt cones left it without an answer after 48 minutes.
 estimate_parasitics -placement
-repair_timing -setup -max_passes 4
+repair_timing -setup -max_passes 4 -skip_pin_swap
 detailed_placement
 check_placement -verbose
 

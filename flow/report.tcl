@@ -1,14 +1,18 @@
 #==============================================================================
-# report.tcl : placed timing by path class and unit
+# report.tcl : stage timing by path class and unit
 #==============================================================================
 # Slow corner with the 5% derates and uncertainty of the constraints. Runs
-# at the end of placement, or alone on the placed database.
+# at the end of a stage, or alone on the placed database.
 
 if {![info exists ::flow_input]} {
     set ::flow_input $::env(FLOW_DIR)/5_place.odb
     source flow/setup.tcl
     estimate_parasitics -placement
 }
+if {![info exists stage]} {
+    set stage place
+}
+set clocks [expr {$stage eq "place" ? "ideal clocks" : "propagated clocks"}]
 
 set reports $results/reports
 file mkdir $reports
@@ -38,13 +42,13 @@ set classes [list \
     crossing_back   [list -from [get_clocks host_clk] -to [get_clocks clk]] \
 ]
 
-set summary [open $reports/place_summary.txt w]
+set summary [open $reports/${stage}_summary.txt w]
 puts $summary [format "%-16s %10s" class "worst (ns)"]
 foreach {class options} $classes {
     report_checks -path_delay max -scenes $scene {*}$options -group_path_count 3 \
-        -fields {fanout capacitance slew} -digits 3 > $reports/place_$class.rpt
+        -fields {fanout capacitance slew} -digits 3 > $reports/${stage}_$class.rpt
     set worst "-"
-    set handle [open $reports/place_$class.rpt]
+    set handle [open $reports/${stage}_$class.rpt]
     foreach line [split [read $handle] "\n"] {
         if {[regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack] && ($worst eq "-" || $slack < $worst)} {
             set worst $slack
@@ -62,8 +66,23 @@ puts $summary [format "setup worst %.3f ns, total %.3f ns (func, slow)" \
     [worst_slack -max -scene func_slow] [total_negative_slack -max -scene func_slow]]
 puts $summary [format "setup worst %.3f ns, total %.3f ns (shift, slow)" \
     [worst_slack -max -scene shift_slow] [total_negative_slack -max -scene shift_slow]]
-puts $summary [format "hold worst %.3f ns (func, fast, ideal clocks)" [worst_slack -min -scene func_fast]]
-puts $summary [format "hold worst %.3f ns (shift, fast, ideal clocks)" [worst_slack -min -scene shift_fast]]
+puts $summary [format "hold worst %.3f ns (func, fast, $clocks)" [worst_slack -min -scene func_fast]]
+puts $summary [format "hold worst %.3f ns (shift, fast, $clocks)" [worst_slack -min -scene shift_fast]]
+puts $summary [format "hold total %.3f ns (func, fast), %.3f ns (shift, fast)" \
+    [total_negative_slack -min -scene func_fast] [total_negative_slack -min -scene shift_fast]]
+
+# Hold into the SRAM pins at both corners, and the delay cells that repair placed
+foreach scene {func_slow func_fast} {
+    report_checks -path_delay min -scenes $scene -to $macro_inputs -group_path_count 5 \
+        -digits 3 > $reports/${stage}_sram_hold_$scene.rpt
+}
+set delay_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+        incr delay_cells
+    }
+}
+puts $summary "delay cells $delay_cells"
 
 #------------------------------------------------------------------------------
 # Late endpoints by unit
@@ -93,4 +112,4 @@ foreach {unit slack} [lsort -stride 2 -real -index 1 $worst] {
 close $summary
 
 report_design_area
-puts [read [open $reports/place_summary.txt]]
+puts [read [open $reports/${stage}_summary.txt]]

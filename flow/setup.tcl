@@ -15,12 +15,23 @@ set results $::env(FLOW_DIR)
 
 set_thread_count $::env(FLOW_THREADS)
 
+# Settings of the layout tool, where it has a file for the step
+proc flow_hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+        uplevel 1 [list source $::env(FLOW_HOOKS)/$name.tcl]
+    }
+}
+
 #------------------------------------------------------------------------------
 # Corners
 #------------------------------------------------------------------------------
 # Slow for setup at 1.08 V and 125 C, fast for hold. The SRAMs' fast view
 # is characterised at -55 C, the nearest to the cells' -40 C.
 define_corners slow fast
+
+# Sign-off reads the extracted capacitance 12% higher at the slow corner and
+# 12% lower at the fast one
+set rc_scale {slow 1.12 fast 0.88}
 
 set corner_views {
     slow {slow_1p08V_125C slow_1p08V_125C}
@@ -52,21 +63,32 @@ if {[file extension $::flow_input] eq ".odb"} {
 #------------------------------------------------------------------------------
 # Modes and scenes
 #------------------------------------------------------------------------------
-set sdc_file $::env(FLOW_SDC)
-foreach mode {func shift} {
-    set ::SIGNOFF_MODE $mode
-    read_sdc -mode $mode $sdc_file
+# Stages after the clock tree set ::clock_tree_built first, so that the port
+# budgets count from the mean register clock.
+proc read_constraints {} {
+    foreach mode {func shift} {
+        set ::SIGNOFF_MODE $mode
+        read_sdc -mode $mode $::env(FLOW_SDC)
+    }
+    unset ::SIGNOFF_MODE
 }
-unset ::SIGNOFF_MODE
+read_constraints
 
+# Stages on a routed design set ::flow_parasitics to the root of its SPEF
+# files, and each corner's scenes take that corner's file.
 dict for {corner views} $corner_views {
     lassign $views cell_view sram_view
     set libraries [list sg13g2_stdcell_$cell_view]
     foreach sram $srams {
         lappend libraries ${sram}_$sram_view
     }
+    set wires {}
+    if {[info exists ::flow_parasitics]} {
+        read_spef -name ${corner}_wires ${::flow_parasitics}_$corner.spef
+        set wires [list -spef ${corner}_wires]
+    }
     foreach mode {func shift} {
-        define_scene ${mode}_$corner -mode $mode -liberty $libraries
+        define_scene ${mode}_$corner -mode $mode -liberty $libraries {*}$wires
     }
 }
 
@@ -74,6 +96,18 @@ dict for {corner views} $corner_views {
 # Wires
 #------------------------------------------------------------------------------
 source $platform/setRC.tcl
+
+# The estimates follow sign-off's capacitance corner by corner, from the
+# platform's own values
+set handle [open $platform/setRC.tcl]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*-capacitance)\s+(\S+)(.*)$} $line -> command before value after]} {
+        dict for {corner factor} $rc_scale {
+            $command {*}$before [expr {$value * $factor}] {*}$after -corner $corner
+        }
+    }
+}
+close $handle
 
 # Signals route from Metal2 to TopMetal1; TopMetal2 belongs to the chip.
 # The floorplan sets these once it has made the tracks.
@@ -89,4 +123,25 @@ if {[llength [[ord::get_db_block] getTrackGrids]]} {
 set_dont_use {
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
     sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+}
+
+#------------------------------------------------------------------------------
+# Repair margins
+#------------------------------------------------------------------------------
+# Hold into the SRAMs is repaired against 0.1 ns more than the constraints'
+# 0.05 ns. Their fast view is characterised at -55 C, not at the cells'
+# -40 C, and on this kit their hold held at sign-off only with that margin.
+# The margin stays in the flow and never enters the SDC.
+proc sram_clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend pins [get_pins "[$inst getName]/A_CLK"]
+        }
+    }
+    return $pins
+}
+
+proc set_sram_hold_margin {} {
+    set_clock_uncertainty -hold 0.15 [sram_clock_pins]
 }

@@ -9,10 +9,15 @@ Onagadori-DSP Run Table
 Each run that decided something is listed below with the commit it was
 built from, and has a record in this folder. Slacks are in ns at the slow
 corner in ``func`` (hold at the fast corner), and the area is the
-standard-cell area.
+standard-cell area. From the first layout on, slacks are sign-off's, and
+the overflow is the global router's count of tracks over its adjusted
+capacity. The two layouts of commit ``9431ff0`` were built with the layout
+stages of their record, before these were committed.
 
 ========== ========= =================== ======= ========= ======= ========= ===== ============ =============================
 Commit     LANES     Stage reached       WNS     TNS       Hold    Overflow  DRC   Area (mm2)   Record
 ========== ========= =================== ======= ========= ======= ========= ===== ============ =============================
 00ed0ca    4, 3, 2   synthesis           --      --        --      --        --    1.60 (L=4)   ``lanes_sizing.rst``
+9431ff0    2         GDS, sign-off       -0.235  -0.243    +0.065  149       0     1.54         ``first_pass.rst``
+9431ff0    2         GDS, sign-off       +0.292  0         +0.058  96        0     1.55         ``first_pass.rst``
 ========== ========= =================== ======= ========= ======= ========= ===== ============ =============================
