@@ -263,10 +263,11 @@ reset-sim-selftest:
 #------------------------------------------------------------------------------
 # Placed utilization, pins and chains are held by 'make check'
 TARGET_DB ?= $(FLOW)/5_place.odb
+TARGET_SPEF ?=
 
 target-checks:
 	@mkdir -p $(CHECKS)/logs
-	TARGET_DB=$(TARGET_DB) $(LAYOUT) $(CHECKS)/logs/target_checks.log scripts/target_checks.tcl > /dev/null; \
+	TARGET_DB=$(TARGET_DB) TARGET_SPEF=$(TARGET_SPEF) $(LAYOUT) $(CHECKS)/logs/target_checks.log scripts/target_checks.tcl > /dev/null; \
 	    status=$$?; grep -h '^target_checks' $(CHECKS)/logs/target_checks.log; exit $$status
 
 # A netlist with a tenth of its cells removed, and a stock clock tree
@@ -281,3 +282,62 @@ target-checks-selftest:
 	tests/expect_failure.sh target-checks-selftest 'FAIL sram_clock_early/' --log $(CHECKS)/targets_bad/early_clock.log \
 	    env TARGET_DB=$(CHECKS)/targets_bad/stock_tree.odb \
 	    $(LAYOUT) $(CHECKS)/targets_bad/early_clock.log scripts/target_checks.tcl
+
+#==============================================================================
+# Unit benches, model self-test, CI and the whole sign-off
+#==============================================================================
+UNIT       := build/unit
+UNIT_BENCH := alu branch_compare shift_alu muldiv mac_unit lsu async_fifo reset_control host_link core
+
+.PHONY: model-test unit ci ci-bench ci-early ci-checks signoff signoff-checks $(UNIT_BENCH:%=unit-%)
+
+# The reference model against typed-in answers, and the committed cases
+# against a fresh build of them
+model-test:
+	python3 tests/test_model.py
+	python3 model/build_cases.py --check
+
+unit: $(UNIT_BENCH:%=unit-%)
+
+$(UNIT)/core_suite.hex: FORCE
+	mkdir -p $(UNIT)
+	python3 tests/cases/core_unit/build_suite.py -o $@ tests/cases/core_unit/*.S \
+	    $(addprefix tests/cases/,isa loops pairing addressing fir loop_error conflicts audio host random1 random2) \
+	    > $(UNIT)/core_suite.log
+
+unit-core: $(UNIT)/core_suite.hex
+unit-core: UNIT_ARGS := +suite=$(UNIT)/core_suite.hex +io_wait=25
+
+$(UNIT_BENCH:%=unit-%):
+	$(RTL_SIMULATE) $(UNIT)/$(@:unit-%=%).log tb_dsp_$(@:unit-%=%) $(RTL_LIST) \
+	    tb/unit/tb_dsp_$(@:unit-%=%).sv $(UNIT_ARGS) \
+	    || { tail -n 20 $(UNIT)/$(@:unit-%=%).log; exit 1; }
+	@grep -E '^[0-9]+ passed, 0 failed' $(UNIT)/$(@:unit-%=%).log
+
+# Function checks of sign-off: lock, design, bench, coverage and mutants
+ci-bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
+
+# Constraints and taps of the placed design in every mode and corner
+ci-early: $(FLOW)/5_place.odb
+	signoff run signoff/$(TOP).toml --early $(FLOW)/5_place.def --out build/signoff-early
+
+# The project's own layout and simulation checks, each with its bad input
+ci-checks: $(FLOW)/10_final.odb
+	$(MAKE) --no-print-directory check check_selftest check_flow_selftest \
+	    scan-sim scan-sim-selftest reset-sim reset-sim-selftest
+
+ci: model-test unit ci-bench ci-flow ci-early ci-checks
+	@echo "ci: 6 passed, 0 failed"
+
+# The own checks on the final layout
+signoff-checks: $(FLOW)/10_final.odb
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW)/10_final.v
+	$(MAKE) --no-print-directory reset-sim
+	$(MAKE) --no-print-directory target-checks TARGET_DB=$(FLOW)/10_final.odb TARGET_SPEF=$(FLOW)/10_final_slow.spef
+
+# From a clean checkout: every stage to GDS and the views, the whole
+# sign-off run, then the own checks
+signoff: $(GDS) views
+	signoff run signoff/$(TOP).toml --out build/signoff
+	$(MAKE) --no-print-directory signoff-checks

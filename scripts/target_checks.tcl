@@ -149,7 +149,14 @@ if {$widest > $widest_fanout} {
 } elseif {[llength $sram_pins] != 10} {
     verdict sram_clock_early 0 "not run, clk reaches [llength $sram_pins] SRAM clock pins, not 10"
 } else {
-    estimate_parasitics -placement
+    # A routed database is timed with its extracted slow-corner parasitics
+    set parasitics "placement parasitics"
+    if {[info exists ::env(TARGET_SPEF)] && $::env(TARGET_SPEF) ne ""} {
+        read_spef $::env(TARGET_SPEF)
+        set parasitics "extracted parasitics"
+    } else {
+        estimate_parasitics -placement
+    }
 
     set sram_insts [lmap name $sram_pins {lindex [split $name /] 0}]
     set sum 0.0
@@ -163,7 +170,7 @@ if {$widest > $widest_fanout} {
         verdict sram_clock_early 0 "not run, no register clock pin found on clk"
     } else {
         set mean [expr {$sum / $count}]
-        puts [format "target_checks: mean clk arrival %.3f ns at %d registers (slow corner, placement parasitics)" $mean $count]
+        puts [format "target_checks: mean clk arrival %.3f ns at %d registers (slow corner, %s)" $mean $count $parasitics]
         foreach name [lsort $sram_pins] {
             set arrival [get_property [get_pins $name] arrival_max_rise]
             set ahead [expr {$mean - $arrival}]
