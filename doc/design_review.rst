@@ -110,5 +110,35 @@ FR-3   low      The planned arrangement fits from 1.53 mm2 of  Number corrected;
 4 Status
 ========
 
-The status of each test is given in the project README's table of results
-and in ``runs/``.
+The status of each row, from the testbench runs, unit benches and the
+whole sign-off run of commit ``ed4e7d7`` (``runs/first_pass.rst``), is
+given below.
+
+============ =========== ================================================================================
+ID           Status      Evidence
+============ =========== ================================================================================
+DR-01        passes      test=fir: 3.9948 MACs per cycle at LANES 2 (0.9987 of 2 x LANES); test=pairing
+                         passes
+DR-02        passes      test=loops; tb_dsp_core loop programs
+DR-03        passes      test=loops; tb_dsp_core checks mcycle of a nested loop against the schedule
+DR-04        passes      test=conflicts, test=audio
+DR-05        passes      test=addressing; tb_dsp_lsu at every halfword offset
+DR-06        passes      test=conflicts; tb_dsp_lsu directed DR-06 cases
+DR-07        passes      tb_dsp_reset_control sweep; test=core_reset (25 resets) and test=host_reset
+                         (16); sign-off crossings 10 of 10
+DR-08        passes      test=core_reset, test=host_reset, tb_dsp_host_link
+DR-09        open        the kit-update ECO is not built yet; 33 delay cells and every sg13g2_a22oi_1,
+                         inv_1 and buf_1 remain for it
+DR-10        passes      sign-off constrained and slack in shift: no unconstrained endpoint, shift setup
+                         +16.7 ns
+DR-11        passes      sign-off grid 7 of 7 and IR drop 0.024%
+DR-12        passes      floorplan check, 115 items; superseded by the changed floorplan of section 3
+DR-13        listed miss SRAM clocks lead by 0.62 to 0.65 ns (own target check, extracted, slow corner)
+                         against 0.5 +/- 0.1 ns; 33 delay cells; sign-off hold +0.058 ns
+DR-14        passes      sign-off setup +0.292 ns at the slow corner in func
+R2-1 to R2-3 passes      test=core_reset, tb_dsp_reset_control, tb_dsp_host_link
+R2-4         passes      test=addressing at every offset near a buffer end
+R2-5         passes      test=loops (one-pair body, count 64); tb_dsp_core
+R2-6         passes      test=audio, test=host; bench assertion that each word transfers once
+FR-1 to FR-3 fixed       specification, sections 7 and 9.2; floorplan check
+============ =========== ================================================================================

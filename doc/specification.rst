@@ -251,7 +251,28 @@ Metal4 on the south edge between the two south banks. The two corners below
 the column feet are placement blockages, because cells placed there
 congested global routing.
 
-9.3 Power grid
+9.3 Pin order
+-------------
+
+The ports are placed on the south edge in the order of the neighbouring
+audio interconnect, west to east, as listed below. ``flow/pin_order.txt``
+holds the same order, bit by bit, and the pin placement reads it.
+
+===== ================================================================= ==========
+Group Ports, west to east                                               Pins
+===== ================================================================= ==========
+1     ``test_mode``, ``scan_en``, ``scan_in[0:9]``, ``scan_out[0:9]``    22
+2     ``host_rx_valid``, ``host_rx_ready``, ``host_rx_data[0:31]``       34
+3     ``host_tx_valid``, ``host_tx_ready``, ``host_tx_data[0:31]``       34
+4     ``host_rst_n``, ``host_clk``, ``clk``, ``rst_n``                   4
+5     ``aud_in0_valid``, ``aud_in0_ready``, ``aud_in0_data[0:31]``       34
+6     ``aud_in1_valid``, ``aud_in1_ready``, ``aud_in1_data[0:31]``       34
+7     ``aud_out0_valid``, ``aud_out0_ready``, ``aud_out0_data[0:31]``    34
+8     ``aud_out1_valid``, ``aud_out1_ready``, ``aud_out1_data[0:31]``    34
+9     ``sts_irq``, ``sts_run``, ``sts_halt``, ``sts_err``                4
+===== ================================================================= ==========
+
+9.4 Power grid
 --------------
 
 The power grid has Metal1 rails and vertical TopMetal1 straps at a pitch of
@@ -300,3 +321,13 @@ LANES  Cells     Registers Area (um2)
 performs four multiply-accumulates per cycle. ``LANES`` = 1 is not supported
 as built, because the load/store unit carries a scalar word in a vector
 of 16 x ``LANES`` bits.
+
+12 RTL freeze
+=============
+
+The RTL is frozen at commit ``7c2b0c9``. The outline (die 2,411.52 x
+1,519.56 um, core 2,391.36 x 1,496.88 um), the macro placement of section
+9.2 and the pin order of section 9.3 are frozen with it. A later change of
+the RTL needs a reason from a report, a review or a failing test, and the
+review of section 1 of the design review if it changes the architecture.
+
