@@ -20,4 +20,5 @@ Commit     LANES     Stage reached       WNS     TNS       Hold    Overflow  DRC
 00ed0ca    4, 3, 2   synthesis           --      --        --      --        --    1.60 (L=4)   ``lanes_sizing.rst``
 9431ff0    2         GDS, sign-off       -0.235  -0.243    +0.065  149       0     1.54         ``first_pass.rst``
 9431ff0    2         GDS, sign-off       +0.292  0         +0.058  96        0     1.55         ``first_pass.rst``
+ed4e7d7    2         GDS, sign-off       +0.292  0         +0.058  96        0     1.55         ``record_run_signoff.txt``
 ========== ========= =================== ======= ========= ======= ========= ===== ============ =============================
