@@ -97,3 +97,11 @@ figure = "bench_fir_macs_per_cycle"
 figure = "bench_mac_lanes"      # the sizing parameter's accepted range
 min = 1
 max = 6
+
+# Outline fixed at RTL freeze: 62% starting utilization of the synthesized
+# cells and SRAMs at 1.6:1, die 2,411.52 x 1,519.56 um. The frozen design
+# and its ECO keep it.
+[[goal]]
+figure = "die_area_um2"
+min = 3664000
+max = 3665000
