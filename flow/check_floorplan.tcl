@@ -24,6 +24,10 @@ set dbu   [expr {double([$tech getDbUnitsPerMicron])}]
 # Targets
 #------------------------------------------------------------------------------
 set aspect          1.6
+set frozen_die      {2411.52 1519.56}
+set frozen_core     {2391.36 1496.88}
+set start_share     0.62
+set start_tolerance 0.01
 set utilization_min 0.615
 set utilization_max 0.75
 set halo            20.0
@@ -178,6 +182,13 @@ if {$mutation ne ""} {
             }
             [$core_flop findITerm SCD] connect [[$host_flop findITerm Q] getNet]
         }
+        die_area {
+            lassign $words width height
+            $block setDieArea [odb::new_Rect 0 0 [expr {int($width * $dbu)}] [expr {int($height * $dbu)}]]
+        }
+        netlist_scale {
+            set netlist_scale [lindex $words 0]
+        }
         top_layer {
             set net [$block findNet VDD]
             set wire [lindex [$net getSWires] 0]
@@ -200,6 +211,48 @@ set core_height [microns [$core dy]]
 set ratio [expr {$core_width / $core_height}]
 verdict outline [expr {abs($ratio - $aspect) < 0.01 && $core_width > $core_height}] \
     [format "core %.1f x %.1f um, %.3f to 1, long edge south" $core_width $core_height $ratio]
+
+set die_size  [list [format %.2f [microns [$die dx]]] [format %.2f [microns [$die dy]]]]
+set core_size [list [format %.2f $core_width] [format %.2f $core_height]]
+verdict frozen_outline [expr {$die_size eq $frozen_die && $core_size eq $frozen_core}] \
+    [format "die %s um, core %s um, frozen die %s um, core %s um" \
+        [join $die_size " x "] [join $core_size " x "] [join $frozen_die " x "] [join $frozen_core " x "]]
+
+# The frozen core was sized for 62% of the synthesized cells and SRAMs. A
+# later netlist that strays more than a point from that reopens the outline.
+set netlist [expr {[info exists ::env(CHECK_NETLIST)] ? $::env(CHECK_NETLIST) : $::env(FLOW_NETLIST)}]
+set handle [open $netlist]
+set text [read $handle]
+close $handle
+set counts {}
+foreach {line master} [regexp -all -line -inline {^\s*(sg13g2_\w+|RM_\w+)\s} $text] {
+    dict incr counts $master
+}
+unset text
+if {![info exists netlist_scale]} {
+    set netlist_scale 1.0
+}
+set start_area 0.0
+set unknown {}
+dict for {name count} $counts {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        lappend unknown $name
+        continue
+    }
+    if {![$master isBlock]} {
+        set count [expr {$count * $netlist_scale}]
+    }
+    set start_area [expr {$start_area + $count * [$master getWidth] * double([$master getHeight])}]
+}
+if {[llength $unknown] || $start_area == 0.0} {
+    verdict start_utilization 0 "not run, masters missing from the libraries: $unknown"
+} else {
+    set start [expr {$start_area / ([$core dx] * double([$core dy]))}]
+    verdict start_utilization [expr {abs($start - $start_share) <= $start_tolerance}] \
+        [format "synthesized cells and SRAMs fill %.2f%% of the frozen core, rule %.0f%% +/- %.0f" \
+            [expr {100 * $start}] [expr {100 * $start_share}] [expr {100 * $start_tolerance}]]
+}
 
 set used 0.0
 foreach inst [concat $cells [dict values $sram_of]] {

@@ -31,16 +31,17 @@ foreach inst [$block getInsts] {
     }
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / $aspect)}]
-set core_width  [expr {$aspect * $core_height}]
-set rows        [expr {int(ceil($core_height / $row_height))}]
-set sites       [expr {int(ceil($core_width / $site_width))}]
+# The outline was fixed at RTL freeze from 62% of the synthesized cells and
+# SRAMs at 1.6:1 (block specification, section 9.1). It stays at these
+# figures, whatever a later synthesis gives; the floorplan check holds both.
+set rows        396
+set sites       4982
 set core_height [expr {$rows * $row_height}]
 set core_width  [expr {$sites * $site_width}]
 
-puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, %.1f%% used" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set die_width  [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
