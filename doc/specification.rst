@@ -172,10 +172,12 @@ design meets by construction are listed below.
 ========================================= ===========================================================
 Path                                      Budget
 ========================================= ===========================================================
-SRAM data out to its capture register     6.45 x 1.05 = 6.77 ns of access, 0.34 ns of setup and
-                                          0.1 ns of wire; met with the SRAM clock 0.5 ns early
-register to SRAM address and data pins    setup is negative, hold is 0.89 ns at the slow corner;
-                                          met by the same early SRAM clock (DR-13)
+SRAM data out to its capture register     6.51 x 1.05 = 6.84 ns of access, 0.37 ns of setup and
+                                          at most 0.6 ns of wire; met with the early SRAM clock
+                                          of section 7.1
+register to SRAM address, data and        at most 6.0 ns (6.3 ns derated) from the register's clock,
+enable pins                               through the crossbar; hold up to 0.99 ns at the slow
+                                          corner, met with the same early clock (DR-13)
 queue head to slot-select registers       predecoded fields only, at most 8 gate levels
 loop-end hit to program address           a registered select on a four-input mux
 bank register to MAC operand register     up to 1.9 mm of buffered wire (``u_dm_x0`` to the centre),
@@ -184,6 +186,57 @@ MAC accumulate                            one 40-bit add with its feedback in on
 integer multiply                          two stages, because one needs about 7.5 ns (DR-14)
 ports                                     flops at the pins, no logic in between
 ========================================= ===========================================================
+
+7.1 SRAM clock lead
+-------------------
+
+The SRAM clock pins are clocked ahead of the registers, which moves part of
+the period from the SRAM's inputs to its read data. The lead *L* is the mean
+register clock arrival at ``clk``'s registers minus the arrival at an SRAM
+clock pin, at the slow corner. Its window follows from the SRAM views
+(``RM_IHPSG13_1P_512x64_c2_bm_bist`` and ``..._512x32_...``, 0.1 ns slews,
+25 fF), the register ``sg13g2_sdfrbpq_1``, the uncertainties of section 4,
+the 5% derate (x 1.05 late, x 0.95 early), and the tree's skew bound of 0.2
+ns, so that a register may be clocked *s* = 0.1 ns before or after the
+mean. The figures are given below.
+
+=========================================== ============ ============
+Figure                                      Slow corner  Fast corner
+=========================================== ============ ============
+SRAM access, A_CLK to A_DOUT                6.51 ns      2.46 ns
+SRAM setup, A_MEN and A_WEN                 0.45 ns      0.21 ns
+SRAM setup, A_ADDR, A_DIN and A_BM          -0.60 ns     -0.18 ns
+SRAM hold, A_DIN and A_BM (A_ADDR 0.85 ns)  0.99 ns      0.38 ns
+register clock to Q                         0.34 ns      0.16 ns
+register setup                              0.37 ns      0.14 ns
+=========================================== ============ ============
+
+The three conditions are as follows.
+
+1. Read data must reach its capture register in time. The SRAM launches at
+   -*L*, and the latest register captures at 8.0 - *s*, so
+   1.05 x (6.51 + 0.6) + 0.37 + 0.25 <= 8.0 - 0.1 + *L*, which needs
+   *L* >= 0.19 ns.
+2. Address, data and enable must meet setup at the SRAM pins. The latest
+   register launches at +*s*, and the request path takes at most 6.3 ns
+   derated, so 0.1 + 6.3 + 0.45 + 0.25 <= 8.0 - *L*, which needs
+   *L* <= 0.90 ns. Address and data have negative setup and a further
+   1.05 ns.
+3. Hold at the SRAM pins must be met without more than one buffer stage of
+   hold repair (0.4 ns) after the gate that every SRAM input path already
+   passes (0.1 ns). The earliest register launches at -*s*, so
+   -0.1 + 0.95 x (0.34 + 0.1 + 0.4) >= -*L* + 0.99 + 0.05, which needs
+   *L* >= 0.34 ns. At the fast corner the lead shrinks with the buffers'
+   delay to about half, and the same path holds with
+   -0.05 + 0.95 x (0.16 + 0.1) >= -0.5 *L* + 0.38 + 0.05 from *L* >= 0.47
+   ns without repair, and with one buffer stage at any lead in the window.
+
+The SRAM clock lead must therefore lie between 0.34 and 0.90 ns on extracted
+parasitics at the slow corner. The clock tree aims at the window's middle,
+0.62 ns. The tree stage sees only placement estimates, on which the routed
+register tree's extra wire is missing, so it sets the lead to 0.50 +/- 0.10
+ns there; the routed design's lead is measured on extracted parasitics by the
+target checks against the window.
 
 8 Scan and clock gating
 =======================
@@ -212,6 +265,12 @@ at 62% utilization of the synthesized cell area plus the SRAM area. At
 is 2,391.36 x 1,496.88 um inside a die of 2,411.52 x 1,519.56 um (run
 record ``runs/first_pass.rst``). This outline, the macro placement below
 and the pin order of ``flow/pin_order.txt`` are frozen with the RTL.
+
+The floorplan script holds the frozen die and core as fixed figures (396
+rows of 4,982 sites), so that a later synthesis cannot move an edge. The
+floorplan check holds the outline to these figures, and the synthesized
+cells and SRAMs to 62% of the frozen core within one point. A netlist
+outside that band reopens the outline.
 
 9.2 Macro placement
 -------------------

@@ -39,9 +39,9 @@ estimate_parasitics -placement
 # SRAM clock
 #------------------------------------------------------------------------------
 # The ten SRAM clock pins get a tree of their own, which starts beside the
-# clk port and reaches them about 0.5 ns ahead of the mean register clock at
-# the slow corner. That lead covers hold into the address and data pins and
-# gives the read path 0.5 ns.
+# clk port and leads the mean register clock by 0.34 to 0.90 ns once routed.
+# On placement estimates the register tree lacks the wire that routing adds
+# to it, so the lead is set 0.1 ns below the window's middle here.
 set sram_lead      0.5
 set lead_tolerance 0.1
 

@@ -1,19 +1,15 @@
 #==============================================================================
-# target_checks.tcl : outline rule and early SRAM clock
+# target_checks.tcl : clock tree and early SRAM clock
 #==============================================================================
-# Runs beside flow/check_floorplan.tcl, which already holds the layout to
-# placed utilization, pin side and order, and chain length and clock.
-# TARGET_DB names the database (default: the placed one).
-#
-# Bad inputs: tests/targets/shrunk_netlist.py drops a tenth of the cells
-# from a copy of the synthesized netlist, so the outline no longer comes
-# from 62%; a database with the stock clock tree (SRAMs balanced with the
-# registers) fails the early SRAM clock (make target-checks-selftest).
+# Runs beside flow/check_floorplan.tcl, which holds the outline, utilization,
+# pin side and order, and chain length and clock. TARGET_DB names the
+# database (default: the placed one). A database with the stock clock tree
+# (SRAMs balanced with the registers) must fail the early SRAM clock (make
+# target-checks-selftest).
 
 set target_db [expr {[info exists ::env(TARGET_DB)] ? $::env(TARGET_DB) : "$::env(FLOW_DIR)/5_place.odb"}]
-set netlist   $::env(FLOW_NETLIST)
 
-foreach input [list $target_db $netlist] {
+foreach input [list $target_db] {
     if {![file exists $input]} {
         puts "target_checks: FAIL not run, $input is missing"
         exit 1
@@ -46,54 +42,7 @@ proc verdict {item ok detail} {
     }
 }
 
-puts "target_checks: [file tail $target_db] against [file tail $netlist]"
-
-#------------------------------------------------------------------------------
-# Outline from the synthesized netlist
-#------------------------------------------------------------------------------
-# The core is sized for 62% of the synthesized cells and SRAMs, then rounded
-# up to whole rows and sites, which takes off at most 0.2 points.
-set utilization      0.62
-set rounding         0.002
-
-set handle [open $netlist]
-set text [read $handle]
-close $handle
-
-set counts {}
-foreach {line master} [regexp -all -line -inline {^\s*(sg13g2_\w+|RM_\w+)\s} $text] {
-    dict incr counts $master
-}
-unset text
-
-set cell_area  0.0
-set macro_area 0.0
-set unknown    {}
-dict for {name count} $counts {
-    set master [$db findMaster $name]
-    if {$master eq "NULL"} {
-        lappend unknown $name
-        continue
-    }
-    set area [expr {$count * [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-
-set core [$block getCoreArea]
-set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
-if {[llength $unknown] || $cell_area == 0.0} {
-    verdict outline_rule 0 "not run, masters missing from the database: $unknown"
-} else {
-    set share [expr {($cell_area + $macro_area) / $core_area}]
-    verdict outline_rule \
-        [expr {$share <= $utilization + 1e-4 && $share >= $utilization - $rounding}] \
-        [format "%.2f%% of a %.0f um2 core from %.0f um2 of synthesized cells and %.0f um2 of SRAM, rule %.0f%%" \
-            [expr {100 * $share}] $core_area $cell_area $macro_area [expr {100 * $utilization}]]
-}
+puts "target_checks: [file tail $target_db]"
 
 #------------------------------------------------------------------------------
 # Clock network of clk
@@ -137,11 +86,12 @@ while {[llength $queue]} {
 #------------------------------------------------------------------------------
 # Early SRAM clock
 #------------------------------------------------------------------------------
-# Every SRAM clock pin must arrive 0.5 ns ahead of the mean clk arrival at
-# the registers, within 0.1 ns, which covers the 0.33 ns address hold miss
-# at the slow corner and leaves the read path its 0.5 ns.
-set early_target 0.5
-set early_window 0.1
+# Every SRAM clock pin must lead the mean clk arrival at the registers by
+# 0.34 to 0.90 ns at the slow corner: read data and hold set the lower end,
+# setup at the SRAM's enable pins the upper one (block specification,
+# section 7.1).
+set early_min 0.34
+set early_max 0.90
 
 if {$widest > $widest_fanout} {
     verdict sram_clock_early 0 \
@@ -175,9 +125,9 @@ if {$widest > $widest_fanout} {
             set arrival [get_property [get_pins $name] arrival_max_rise]
             set ahead [expr {$mean - $arrival}]
             verdict sram_clock_early/[lindex [split $name /] 0] \
-                [expr {abs($ahead - $early_target) <= $early_window + 1e-6}] \
-                [format "arrives %.3f ns, %.3f ns ahead of the registers, target %.1f +/- %.1f" \
-                    $arrival $ahead $early_target $early_window]
+                [expr {$ahead >= $early_min && $ahead <= $early_max}] \
+                [format "arrives %.3f ns, %.3f ns ahead of the registers, window %.2f to %.2f ns" \
+                    $arrival $ahead $early_min $early_max]
         }
     }
 }
