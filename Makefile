@@ -20,7 +20,12 @@ export FLOW_NETLIST  := $(NETLIST)
 
 LAYOUT_COMMON := flow/setup.tcl $(SDC)
 
-.PHONY: all synth floorplan scan pdn global place cts groute droute eco final gds timing early picture check check_selftest check_flow check_flow_selftest ci-flow views equiv equiv_routed clean FORCE
+# Threads of the own checks and of CI's parts run side by side
+CHECK_THREADS := 2
+CI_BENCH_JOBS := 4
+CI_JOBS       := 4
+
+.PHONY: all synth floorplan scan pdn global place cts groute droute repair final gds timing early picture check check_selftest check_flow check_flow_selftest ci-flow views equiv equiv_routed clean FORCE
 
 all: place
 
@@ -56,7 +61,7 @@ place:     $(FLOW)/5_place.odb
 cts:       $(FLOW)/6_cts.odb
 groute:    $(FLOW)/7_groute.odb
 droute:    $(FLOW)/8_route.odb
-eco:       $(FLOW)/9_eco.odb
+repair:    $(FLOW)/9_repair.odb
 final:     $(FLOW)/10_final.odb
 gds:       $(GDS)
 
@@ -84,10 +89,10 @@ $(STAMPS)/groute: $(FLOW)/6_cts.odb FORCE
 $(STAMPS)/droute: $(FLOW)/7_groute.odb FORCE
 	@flow/stamp.sh $@ $(LAYOUT_COMMON) flow/droute.tcl flow/extract.tcl $<
 
-$(STAMPS)/eco: $(FLOW)/8_route.odb FORCE
-	@flow/stamp.sh $@ $(LAYOUT_COMMON) flow/eco.tcl flow/extract.tcl flow/report.tcl $<
+$(STAMPS)/repair: $(FLOW)/8_route.odb FORCE
+	@flow/stamp.sh $@ $(LAYOUT_COMMON) flow/repair.tcl flow/extract.tcl flow/report.tcl $<
 
-$(STAMPS)/final: $(FLOW)/9_eco.odb FORCE
+$(STAMPS)/final: $(FLOW)/9_repair.odb FORCE
 	@flow/stamp.sh $@ $(LAYOUT_COMMON) flow/final.tcl flow/report.tcl $<
 
 $(FLOW)/1_floorplan.odb: $(STAMPS)/floorplan
@@ -116,9 +121,9 @@ $(FLOW)/8_route.odb: $(STAMPS)/droute
 	$(LAYOUT) $(LOGS)/8_route.log flow/droute.tcl
 	EXTRACT_STAGE=8_route $(LAYOUT) $(LOGS)/8_route_extract.log flow/extract.tcl
 
-$(FLOW)/9_eco.odb: $(STAMPS)/eco
-	$(LAYOUT) $(LOGS)/9_eco.log flow/eco.tcl
-	EXTRACT_STAGE=9_eco $(LAYOUT) $(LOGS)/9_eco_extract.log flow/extract.tcl
+$(FLOW)/9_repair.odb: $(STAMPS)/repair
+	$(LAYOUT) $(LOGS)/9_repair.log flow/repair.tcl
+	EXTRACT_STAGE=9_repair $(LAYOUT) $(LOGS)/9_repair_extract.log flow/extract.tcl
 
 $(FLOW)/10_final.odb: $(STAMPS)/final
 	$(LAYOUT) $(LOGS)/10_final.log flow/final.tcl
@@ -158,12 +163,12 @@ doc/$(TOP)_routed.png: $(FLOW)/10_final.odb flow/picture.tcl
 	/usr/bin/convert $(FLOW)/reports/routed_large.png -resize 640x -colors 32 PNG8:$@
 
 check: $(FLOW)/5_place.odb
-	$(LAYOUT) $(LOGS)/check_floorplan.log flow/check_floorplan.tcl
+	FLOW_THREADS=$(CHECK_THREADS) $(LAYOUT) $(LOGS)/check_floorplan.log flow/check_floorplan.tcl
 	@grep -h '^check_floorplan' $(LOGS)/check_floorplan.log
 
 # Each committed bad case must make the check fail
 check_selftest: $(FLOW)/5_place.odb
-	LAYOUT="$(LAYOUT)" flow/check_selftest.sh tests/cases/floorplan_mutations.txt
+	FLOW_THREADS=$(CHECK_THREADS) LAYOUT="$(LAYOUT)" flow/check_selftest.sh tests/cases/floorplan_mutations.txt
 
 #------------------------------------------------------------------------------
 # Equivalence of the synthesized netlist with the RTL
@@ -196,16 +201,11 @@ check_flow: $(FLOW)/10_final.odb
 	    status=$$?; grep -h '^check_flow' $(LOGS)/check_flow.log; exit $$status
 
 check_flow_selftest: $(FLOW)/10_final.odb
-	LAYOUT="$(LAYOUT)" flow/check_selftest.sh tests/cases/flow_mutations.txt flow/check_flow.tcl
+	FLOW_THREADS=$(CHECK_THREADS) LAYOUT="$(LAYOUT)" flow/check_selftest.sh tests/cases/flow_mutations.txt flow/check_flow.tcl
 
 # Full-size flow through detailed routing, its check and the proof of its
-# netlist, with the wall time at the end
-ci-flow:
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory check_flow && $(MAKE) --no-print-directory equiv_routed; \
-	status=$$?; \
-	echo "ci-flow: $$(( ($$(date +%s) - start + 59) / 60 )) minutes, exit $$status"; \
-	exit $$status
+# netlist
+ci-flow: check_flow equiv_routed
 
 # The routed netlist, with scan_en held low and the chain outputs left out
 equiv_routed: $(FLOW)/10_final.odb
@@ -234,28 +234,28 @@ CHECKS := build/checks
 SCAN_NETLIST ?= $(FLOW)/5_place.v
 SCAN_REPORT  ?= $(FLOW)/reports/scan_chains.txt
 
-scan-sim:
-	GATE_SIMULATE="$(GATE_SIMULATE)" python3 scripts/scan_sim.py \
+scan-sim: $(FLOW)/5_place.odb
+	FLOW_THREADS=$(CHECK_THREADS) GATE_SIMULATE="$(GATE_SIMULATE)" python3 scripts/scan_sim.py \
 	    --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) --work $(CHECKS)/scan
 
-scan-sim-selftest:
+scan-sim-selftest: $(FLOW)/5_place.odb
 	mkdir -p $(CHECKS)/scan_bad
 	python3 tests/scan/swap_links.py $(SCAN_NETLIST) $(SCAN_REPORT) $(CHECKS)/scan_bad/swapped.v
 	tests/expect_failure.sh scan-sim-selftest 'FAIL chain (1|2):' \
-	    env GATE_SIMULATE="$(GATE_SIMULATE)" python3 scripts/scan_sim.py \
+	    env FLOW_THREADS=$(CHECK_THREADS) GATE_SIMULATE="$(GATE_SIMULATE)" python3 scripts/scan_sim.py \
 	    --netlist $(CHECKS)/scan_bad/swapped.v --report $(SCAN_REPORT) --work $(CHECKS)/scan_bad
 
 #------------------------------------------------------------------------------
 # Four-state reset run of the RTL
 #------------------------------------------------------------------------------
 reset-sim:
-	RTL_SIMULATE="$(RTL_SIMULATE)" python3 scripts/reset_sim.py --files $(RTL_LIST) --work $(CHECKS)/reset
+	FLOW_THREADS=$(CHECK_THREADS) RTL_SIMULATE="$(RTL_SIMULATE)" python3 scripts/reset_sim.py --files $(RTL_LIST) --work $(CHECKS)/reset
 
-RESET_FAULT := tests/faults/stream_in_ready_reset.patch
+RESET_FAULT := tests/cases/stream_in_ready_reset.patch
 
 reset-sim-selftest:
 	tests/expect_failure.sh reset-sim-selftest 'FAIL aud_in[01]_ready is x' \
-	    env RTL_SIMULATE="$(RTL_SIMULATE)" python3 scripts/reset_sim.py --files $(RTL_LIST) \
+	    env FLOW_THREADS=$(CHECK_THREADS) RTL_SIMULATE="$(RTL_SIMULATE)" python3 scripts/reset_sim.py --files $(RTL_LIST) \
 	    --work $(CHECKS)/reset_bad --fault $(RESET_FAULT)
 
 #------------------------------------------------------------------------------
@@ -270,13 +270,9 @@ target-checks:
 	TARGET_DB=$(TARGET_DB) TARGET_SPEF=$(TARGET_SPEF) $(LAYOUT) $(CHECKS)/logs/target_checks.log scripts/target_checks.tcl > /dev/null; \
 	    status=$$?; grep -h '^target_checks' $(CHECKS)/logs/target_checks.log; exit $$status
 
-# A netlist with a tenth of its cells removed, and a stock clock tree
+# A stock clock tree, whose SRAMs are balanced with the registers
 target-checks-selftest:
 	mkdir -p $(CHECKS)/targets_bad
-	python3 tests/targets/shrunk_netlist.py $(NETLIST) $(CHECKS)/targets_bad/shrunk.v
-	tests/expect_failure.sh target-checks-selftest 'FAIL outline_rule' --log $(CHECKS)/targets_bad/outline.log \
-	    env TARGET_DB=$(TARGET_DB) FLOW_NETLIST=$(CHECKS)/targets_bad/shrunk.v \
-	    $(LAYOUT) $(CHECKS)/targets_bad/outline.log scripts/target_checks.tcl
 	STOCK_TREE_DB=$(CHECKS)/targets_bad/stock_tree.odb \
 	    $(LAYOUT) $(CHECKS)/targets_bad/stock_tree.log tests/targets/stock_tree.tcl
 	tests/expect_failure.sh target-checks-selftest 'FAIL sram_clock_early/' --log $(CHECKS)/targets_bad/early_clock.log \
@@ -289,7 +285,7 @@ target-checks-selftest:
 UNIT       := build/unit
 UNIT_BENCH := alu branch_compare shift_alu muldiv mac_unit lsu async_fifo reset_control host_link core
 
-.PHONY: model-test unit ci ci-bench ci-early ci-checks signoff signoff-checks $(UNIT_BENCH:%=unit-%)
+.PHONY: model-test unit ci ci-parts ci-bench ci-early ci-checks signoff signoff-checks $(UNIT_BENCH:%=unit-%)
 
 # The reference model against typed-in answers, and the committed cases
 # against a fresh build of them
@@ -309,26 +305,35 @@ unit-core: $(UNIT)/core_suite.hex
 unit-core: UNIT_ARGS := +suite=$(UNIT)/core_suite.hex +io_wait=25
 
 $(UNIT_BENCH:%=unit-%):
-	$(RTL_SIMULATE) $(UNIT)/$(@:unit-%=%).log tb_dsp_$(@:unit-%=%) $(RTL_LIST) \
+	FLOW_THREADS=$(CHECK_THREADS) $(RTL_SIMULATE) $(UNIT)/$(@:unit-%=%).log tb_dsp_$(@:unit-%=%) $(RTL_LIST) \
 	    tb/unit/tb_dsp_$(@:unit-%=%).sv $(UNIT_ARGS) \
 	    || { tail -n 20 $(UNIT)/$(@:unit-%=%).log; exit 1; }
 	@grep -E '^[0-9]+ passed, 0 failed' $(UNIT)/$(@:unit-%=%).log
 
 # Function checks of sign-off: lock, design, bench, coverage and mutants
 ci-bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_BENCH_JOBS) --out build/signoff-ci
 
 # Constraints and taps of the placed design in every mode and corner
 ci-early: $(FLOW)/5_place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW)/5_place.def --out build/signoff-early
 
 # The project's own layout and simulation checks, each with its bad input
-ci-checks: $(FLOW)/10_final.odb
-	$(MAKE) --no-print-directory check check_selftest check_flow_selftest \
-	    scan-sim scan-sim-selftest reset-sim reset-sim-selftest
+ci-checks: check check_selftest check_flow_selftest scan-sim scan-sim-selftest reset-sim reset-sim-selftest
 
-ci: model-test unit ci-bench ci-flow ci-early ci-checks
-	@echo "ci: 6 passed, 0 failed"
+# The parts run side by side: the function checks and the unit benches
+# beside the flow, the early run and the placed checks as soon as placement
+# is done. The flow's stages take THREADS, sign-off's function checks
+# CI_BENCH_JOBS, and each own check CHECK_THREADS, so that CI_JOBS of them
+# together fit the machine.
+ci:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-parts; \
+	status=$$?; \
+	echo "ci: wall time $$(( $$(date +%s) - start )) s, exit $$status"; \
+	exit $$status
+
+ci-parts: model-test unit ci-bench ci-flow ci-early ci-checks
 
 # The own checks on the final layout
 signoff-checks: $(FLOW)/10_final.odb

@@ -196,12 +196,12 @@ foreach net [$block getNets] {
 }
 verdict routed [expr {![llength $unrouted]}] "[llength $unrouted] nets without wires [lrange $unrouted 0 2]"
 
-# The router's report of its last run, the ECO's if it routed again
+# The router's report of its last run, the repair stage's if it routed again
 if {$drc_report eq ""} {
     set drc_report $results/reports/droute_drc.rpt
-    set eco_report $results/reports/eco_drc.rpt
-    if {[file exists $eco_report] && [file mtime $eco_report] >= [file mtime $drc_report]} {
-        set drc_report $eco_report
+    set repair_report $results/reports/repair_drc.rpt
+    if {[file exists $repair_report] && [file mtime $repair_report] >= [file mtime $drc_report]} {
+        set drc_report $repair_report
     }
 }
 if {[file exists $drc_report]} {

@@ -1,7 +1,7 @@
 #==============================================================================
 # extract.tcl : parasitics of a routed stage, one SPEF a corner
 #==============================================================================
-# EXTRACT_STAGE names the database (8_route, 9_eco). The extraction runs in a
+# EXTRACT_STAGE names the database (8_route, 9_repair). The extraction runs in a
 # session of its own, because it drops the router's patches from the
 # database that it reads.
 

@@ -3,8 +3,8 @@
 #==============================================================================
 
 set ::clock_tree_built 1
-set ::flow_input      $::env(FLOW_DIR)/9_eco.odb
-set ::flow_parasitics $::env(FLOW_DIR)/9_eco
+set ::flow_input      $::env(FLOW_DIR)/9_repair.odb
+set ::flow_parasitics $::env(FLOW_DIR)/9_repair
 source flow/setup.tcl
 
 set block [ord::get_db_block]
@@ -16,7 +16,7 @@ write_db      $results/10_final.odb
 write_def     $results/10_final.def
 write_verilog $results/10_final.v
 foreach suffix {"" _slow _fast} {
-    file copy -force $results/9_eco$suffix.spef $results/10_final$suffix.spef
+    file copy -force $results/9_repair$suffix.spef $results/10_final$suffix.spef
 }
 
 set stage final

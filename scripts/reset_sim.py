@@ -2,7 +2,7 @@
 #==============================================================================
 # reset_sim.py : four-state reset run of the RTL
 #==============================================================================
-# Bad input: --fault tests/faults/stream_in_ready_reset.patch removes the
+# Bad input: --fault tests/cases/stream_in_ready_reset.patch removes the
 # reset of the audio input ready register in a copy of its file, and the run
 # fails on aud_in0_ready and aud_in1_ready (make reset-sim-selftest).
 

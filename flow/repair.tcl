@@ -1,5 +1,5 @@
 #==============================================================================
-# eco.tcl : timing repair on the routed, extracted design
+# repair.tcl : timing repair on the routed, extracted design
 #==============================================================================
 
 set ::clock_tree_built 1
@@ -55,12 +55,12 @@ if {$setup_worst < 0.0 || $hold_worst < 0.0} {
     check_placement -verbose
 
     set route_options [list -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
-        -output_drc $reports/eco_drc.rpt -verbose 1]
+        -output_drc $reports/repair_drc.rpt -verbose 1]
     detailed_route {*}$route_options
-    puts [format "eco: repaired from %.3f ns setup, %.3f ns hold, and routed again" $setup_worst $hold_worst]
+    puts [format "repair: repaired from %.3f ns setup, %.3f ns hold, and routed again" $setup_worst $hold_worst]
 } else {
-    puts "eco: nothing to repair"
+    puts "repair: nothing to repair"
 }
 
-write_db  $results/9_eco.odb
-write_def $results/9_eco.def
+write_db  $results/9_repair.odb
+write_def $results/9_repair.def
