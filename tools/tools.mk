@@ -4,7 +4,7 @@
 # Included by the Makefile. Every name and option of the team's tools stays
 # in this folder, so that a change of tool touches nothing else.
 
-THREADS ?= 4
+THREADS ?= 8
 
 #------------------------------------------------------------------------------
 # Synthesis
