@@ -118,6 +118,8 @@ module dsp_fetch
   logic        room;
   logic        accept;
   logic        restart;
+  logic        park;
+  logic        parked_q;
   logic        flush;
   logic [10:0] restart_index;
   logic [8:0]  restart_bank0;
@@ -144,7 +146,7 @@ module dsp_fetch
   // A loop end whose register count has not arrived is fetched again. A
   // flush acts only on the registers, so it stays off the accept logic.
   assign flush  = start || stop || redirect;
-  assign accept = active_q && room && !(hit && !loop_top_count.known) && !restart;
+  assign accept = active_q && !parked_q && room && !(hit && !loop_top_count.known) && !restart && !park;
 
   assign loop_decrement = accept && hit && (loop_top_count.count != 16'd1);
   assign loop_pop       = accept && hit && (loop_top_count.count == 16'd1);
@@ -212,7 +214,17 @@ module dsp_fetch
       f2_q.depth    <= loop_depth;
       f2_q.counts   <= loop_counts;
       f3_q          <= f2_q;
-      f3_q.valid    <= f2_q.valid && !flush && !restart;
+      f3_q.valid    <= f2_q.valid && !flush && !restart && !park;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parked_q <= 1'b0;
+    end else if (flush) begin
+      parked_q <= 1'b0;
+    end else if (park) begin
+      parked_q <= 1'b1;
     end
   end
 
@@ -229,6 +241,9 @@ module dsp_fetch
   control_t [3:0]    control_unused;
   logic [3:0]        position_valid;
   logic [3:0]        loop_found;
+  logic [3:0]        transfer_found;
+  logic [3:0]        after_transfer;
+  logic [1:0]        transfer_position;
   logic [9:0]        loop_immediate;
   logic [1:0]        loop_position;
   logic [1:0]        last;
@@ -255,17 +270,27 @@ module dsp_fetch
       .control     (control_unused[position])
     );
     assign position_valid[position] = first_mask[position] && last_mask[position];
+    // Nothing behind jal, jalr or ebreak runs in sequence, so fetch parks
+    // there until the redirect or halt, and the words behind stay unread.
+    assign transfer_found[position] = position_valid[position] &&
+                                      ((word[position][6:0] == 7'b1101111) || (word[position][6:0] == 7'b1100111) ||
+                                       (word[position] == 32'h0010_0073));
+    assign after_transfer[position] = |(transfer_found & ((4'd1 << position) - 4'd1));
     // Loops are found from the opcode and funct3 alone. An illegal form is
     // pushed all the same and halts the core when it reaches E1.
-    assign loop_found[position] = position_valid[position] && (word[position][6:0] == 7'b1111011) &&
+    assign loop_found[position] = position_valid[position] && !after_transfer[position] && (word[position][6:0] == 7'b1111011) &&
                                   (word[position][14:13] == 2'b10);
   end
 
   always_comb begin
-    loop_position = 2'd3;
+    loop_position     = 2'd3;
+    transfer_position = 2'd3;
     for (int position = 3; position >= 0; position--) begin
       if (loop_found[position]) begin
         loop_position = 2'(position);
+      end
+      if (transfer_found[position]) begin
+        transfer_position = 2'(position);
       end
     end
   end
@@ -293,7 +318,8 @@ module dsp_fetch
 
   assign restart        = f3_q.valid && (loop_found != 4'd0);
   assign loop_immediate = {word[loop_position][19:15], word[loop_position][11:7]};
-  assign last           = restart ? loop_position : f3_q.last;
+  assign park           = f3_q.valid && (transfer_found != 4'd0) && !restart;
+  assign last           = restart ? loop_position : park ? transfer_position : f3_q.last;
   assign restart_index  = position_next[loop_position];
   assign restart_bank0  = position_next_bank0[loop_position];
 
