@@ -14,12 +14,11 @@ file mkdir $reports
 # Layer capacity
 #------------------------------------------------------------------------------
 # Cells' pins crowd Metal2 and their access crowds Metal3. Holding back
-# half of Metal2 and 40% of Metal3 spreads the routes upward and leaves the
-# detailed router room at the pins. With less held back the global router
-# counts fewer tracks over capacity but packs the middle of the core above
-# what detailed routing can fill.
+# half of Metal2 and 35% of Metal3 spreads the routes upward and leaves the
+# detailed router room at the pins. With 30% held back on Metal3 the global
+# router packs the middle of the core above what detailed routing can fill.
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
 #------------------------------------------------------------------------------

@@ -22,7 +22,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 #------------------------------------------------------------------------------
 # Metal1 rails reach the TopMetal1 straps, which are the block's supply
 # pins, through via stacks. Metal5 straps stay over the SRAM rows, because
-# over the cells they would stand in those stacks' way.
+# over the cells they would stand in those stacks' way. A stack as wide as
+# the 4 um strap repeats on every row and closes eight Metal2 and Metal4
+# tracks under each strap, a quarter of both layers, where the global
+# router overflowed. Two cuts across carry a row's current many times over.
 set rail_width   0.44
 set strap_width  4.0
 set strap_pitch  32.8
@@ -31,7 +34,7 @@ set strap_offset 8.2
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1    -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 #------------------------------------------------------------------------------
 # SRAMs in the north and south rows

@@ -125,6 +125,12 @@ set_dont_use {
     sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
 }
 
+# The kit update replaces drive-1 inverters and buffers with drive-2 cells
+# one site wider, and sg13g2_a22oi_1 with sg13g2_a221oi_1 two sites wider.
+# The free sites held beside each one let the ECO swap them in place.
+set_placement_padding -masters {sg13g2_inv_1 sg13g2_buf_1} -right 1
+set_placement_padding -masters {sg13g2_a22oi_1} -right 2
+
 #------------------------------------------------------------------------------
 # Repair margins
 #------------------------------------------------------------------------------
