@@ -223,6 +223,8 @@ FORCE:
 # These read what the flow has built and build nothing: run each after the
 # stage that it reads. Each has a selftest that must fail on a bad input.
 include tools/sim.mk
+BENCH_THREADS := $(CHECK_THREADS)
+include tb/bench.mk
 
 CHECKS := build/checks
 
@@ -319,7 +321,8 @@ ci-early: $(FLOW)/5_place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW)/5_place.def --out build/signoff-early
 
 # The project's own layout and simulation checks, each with its bad input
-ci-checks: check check_selftest check_flow_selftest scan-sim scan-sim-selftest reset-sim reset-sim-selftest
+ci-checks: check check_selftest check_flow_selftest scan-sim scan-sim-selftest reset-sim reset-sim-selftest \
+           bench-4state bench-4state-selftest
 
 # The parts run side by side: the function checks and the unit benches
 # beside the flow, the early run and the placed checks as soon as placement

@@ -683,6 +683,47 @@ module onagadori_tb;
   endtask
 
   //----------------------------------------------------------------------------
+  // Program memory fill
+  //----------------------------------------------------------------------------
+  // +pm_fill=random (+pm_fill_seed=N), +pm_fill=ones or +pm_fill=word
+  // (+pm_fill_word=HEX) writes all 2,048 program words over the host link
+  // before the run loads its own program, so that fetch past a program's
+  // end reads known values. The words come from a generator of their own,
+  // to leave the draws of the stimulus as they are.
+  function automatic logic [31:0] next_fill_word(ref logic [31:0] state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  task automatic fill_program_memory();
+    string       mode;
+    int unsigned seed;
+    logic [31:0] state;
+    logic [31:0] value;
+    logic [31:0] words[$];
+
+    if (!$value$plusargs("pm_fill=%s", mode)) return;
+    if (!$value$plusargs("pm_fill_seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("pm_fill_word=%h", value)) value = 32'h0;
+    state = 32'(seed) * 32'h9E37_79B9 ^ 32'h2545_F491;
+    if (state == 0) state = 32'h2545_F491;
+
+    for (int i = 0; i < PROGRAM_WORDS; i++) begin
+      case (mode)
+        "random": words.push_back(next_fill_word(state));
+        "ones":   words.push_back(32'hFFFF_FFFF);
+        "word":   words.push_back(value);
+        default:  fail({"unknown program fill '", mode, "'"});
+      endcase
+    end
+    $display("program memory filled: %s, seed %0d, word %08h", mode, seed, value);
+    write_words(PKT_PROGRAM, 0, PROGRAM_WORDS, words);
+    wait_host_sent();
+  endtask
+
+  //----------------------------------------------------------------------------
   // Power-up
   //----------------------------------------------------------------------------
   task automatic power_up();
@@ -696,6 +737,7 @@ module onagadori_tb;
     wait (core_state == CORE_UP);
     resync_now();
     expect_status(1'b0, 0, EVENT_RESET, "STATUS after power-up");
+    fill_program_memory();
   endtask
 
   //----------------------------------------------------------------------------
