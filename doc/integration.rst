@@ -6,60 +6,271 @@
 Onagadori-DSP Integration Notes
 ===============================
 
-1 Hand-off
-==========
-
-The block is handed to chip integration as one hard macro,
-``onagadori_dsp``. The Makefile builds every view from a clean checkout
-(``make views``). The views are listed below.
-
-=================== =================================================================
-View                Contents
-=================== =================================================================
-GDS                 the routed layout with the ten SRAMs and fill, TopMetal2 free
-LEF                 the abstract: outline, pins on the south edge, obstructions up to
-                    TopMetal1, supply pins on the TopMetal1 straps
-Liberty             one timing view for each corner (slow, typical, fast)
-netlist             the final Verilog netlist with scan chains stitched
-SPEF                parasitics of the routed design for each corner
-SDC                 the constraints of both modes (``func`` and ``shift``)
-pin order           ``flow/pin_order.txt``, west to east along the south edge
-=================== =================================================================
-
-2 Clocks and resets
-===================
-
-``clk`` (125 MHz) and ``host_clk`` (80 MHz) are asynchronous. Both must run
-while both resets are held low at power-up, because the reset sequencer and
-the FIFO pointers are cleared through their own clocks. A reset of either
-domain alone is allowed at any time (interface specification, section 2).
-
-In scan shift both clocks are driven by the tester at 40 ns, with
-``test_mode`` at 1 and ``scan_en`` timed as an input. ``test_mode`` must be
-held at 0 in functional operation.
-
-3 Port timing
-=============
-
-The budgets are the specification's and count from the mean clock arrival at
-the block's registers. They assume the drivers and loads of the block
-specification, section 5. The paths from ``aud_out0_ready``,
-``aud_out1_ready`` and ``host_tx_ready`` act on the output registers in the
-same cycle, so the neighbouring block must meet its output delay on these
-three ready signals as on every other input.
-
-4 Power
+1 Block
 =======
 
-The block is fed over its vertical TopMetal1 straps, which are its supply
-pins, and the chip's grid must join them from TopMetal2. Static IR drop is
-judged by sign-off on the block alone. Because the drops of the levels add,
-the chip-level grid must keep its own drop at the block's straps within the
-part of the 3% budget that the block leaves.
+``onagadori_dsp`` is handed to chip integration as one hard macro on IHP
+SG13G2. The die is 2,411.52 x 1,519.56 um. The block routes on Metal1 to
+TopMetal1 and leaves TopMetal2 to the chip. Every signal pin is on the south
+edge, and the supply pins are the block's vertical TopMetal1 straps. The
+block is timed at the slow corner (1.08 V, 125 C) with ``clk`` at 125 MHz
+and ``host_clk`` at 80 MHz.
 
-5 Kit update
-============
+Two builds are handed off. The frozen design is built on the kit as
+installed. The ECO build is the same layout after the kit's late update
+(section 7). Both have the same outline, pins and supply straps, so one can
+replace the other at the chip level without a change of floorplan.
 
-The kit's late update (dont-use list and higher wire capacitance) is taken as
-an ECO on the frozen database at the same targets (block specification,
-section 10). The frozen and the ECO views carry the same pins and outline.
+2 Hand-off views
+================
+
+``make views`` builds the views of the frozen design into
+``build/views/onagadori_dsp/`` and those of the ECO into
+``build/views/onagadori_dsp_eco/`` (``make views-frozen`` and
+``make views-eco`` build one each). Both folders hold the files below, named
+after the cell.
+
+============================== ================================================================
+File                           Contents
+============================== ================================================================
+``onagadori_dsp.gds``          routed layout with the ten SRAMs, cells and fill
+``onagadori_dsp.lef``          abstract: outline, pins, supply straps, obstructions, antenna data
+``onagadori_dsp.v``            netlist without fill and tie cells, constants in place of ties
+``onagadori_dsp_physical.v``   netlist of every instance, fill and ties included, with supplies
+``onagadori_dsp_<corner>.lib`` timing view of one corner (``slow_1p08V_125C``,
+                               ``typ_1p20V_25C``, ``fast_1p32V_m40C``)
+``onagadori_dsp_slow.spef``    extracted parasitics, capacitance raised by 12%
+``onagadori_dsp_typ.spef``     extracted parasitics as extracted
+``onagadori_dsp_fast.spef``    extracted parasitics, capacitance lowered by 12%
+``onagadori_dsp_func.sdc``     functional constraints, stand-alone
+``onagadori_dsp_shift.sdc``    scan shift constraints, stand-alone
+``onagadori_dsp_pins.txt``     pin order with layer and position of each pin
+============================== ================================================================
+
+Each timing view is written in a session that loads only its own corner,
+because with several corners loaded the fast view takes the slow corner's
+clock-to-output. The views are written in functional mode from the
+functional constraints without their ``set_driving_cell`` lines, so that no
+arc contains the delay of a driver outside the block. ``scan_out`` has no
+arc in them, because it is held at 0 outside test mode. The typical view
+uses the kit's ``typ_1p20V_25C`` cell and SRAM libraries.
+
+The committed constraints compute each port budget from the mean clock
+arrival at the block's registers with a helper of the sign-off tools, which
+chip integration does not have. The stand-alone files are therefore written
+by the layout tool after it has read the committed constraints with the
+routed clock tree and all three corners' parasitics. Each port delay then
+names the register nearest the mean as its ``-reference_pin``.
+
+The build checks every view. Each stand-alone file is read in a fresh
+session in which nothing can be sourced, must leave ``check_setup`` clean,
+and must give the committed constraints' worst setup and hold slack at each
+corner to 0.5 ps. The plain netlist must link with no fill or tie cell left,
+and each timing view must hold the cell with all 234 ports. A view that is
+missing or empty fails the build. ``make views-selftest`` shows each of these
+checks failing on a bad input.
+
+Flat timing with the SPEF files should read ``onagadori_dsp_physical.v``,
+because the parasitics name the tie cells that the plain netlist leaves out.
+
+3 Pins
+======
+
+3.1 Signal pins
+---------------
+
+The 234 signal pins lie on the south edge in the order of the neighbouring
+audio interconnect (block specification, section 9.3). Each pin is a
+0.20 x 0.72 um shape on Metal2 or Metal4 at the die edge, and the layers
+alternate from Metal2 at the west end. The groups lie as below, in um from
+the west edge of the die, as read from the routed DEF of the frozen build of
+commit ``d5350bb``.
+
+===== ================================ ========== ========== ======
+Group Ports                            First x    Last x     Pins
+===== ================================ ========== ========== ======
+1     scan and test                    742.08     825.60     22
+2     host link, receive               829.44     960.96     34
+3     host link, transmit              964.80     1,096.32   34
+4     ``host_rst_n`` to ``rst_n``      1,100.16   1,112.16   4
+5     audio input 0                    1,116.00   1,247.52   34
+6     audio input 1                    1,251.36   1,382.88   34
+7     audio output 0                   1,386.72   1,518.24   34
+8     audio output 1                   1,522.08   1,653.60   34
+9     status                           1,657.44   1,669.44   4
+===== ================================ ========== ========== ======
+
+Every group begins on Metal2 and ends on Metal4. The pins are on average
+3.98 um apart, so each layer carries a pin about every 8 um.
+``onagadori_dsp_pins.txt`` gives every pin, read from the routed DEF, and
+the build fails if the DEF differs from ``flow/pin_order.txt``.
+
+3.2 Supply pins
+---------------
+
+The supply pins are the block's vertical TopMetal1 straps. They are given
+below.
+
+======= ========== ======= ======= ================ ======== =====================
+Net     Layer      Straps  Width   First centre x   Pitch    Extent in y
+======= ========== ======= ======= ================ ======== =====================
+``VDD`` TopMetal1  73      4.0 um  34.68 um         32.8 um  11.1 to 1,508.4 um
+``VSS`` TopMetal1  73      4.0 um  18.28 um         32.8 um  10.7 to 1,508.4 um
+======= ========== ======= ======= ================ ======== =====================
+
+The chip's grid must join every strap of both nets from TopMetal2, with
+horizontal TopMetal2 straps across the block and TopVia2 where they cross
+a strap of their own net. The block's drop in section 6 was found with every
+strap held at the supply, so a strap that the chip leaves unjoined makes
+that figure invalid. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to
+``VDD`` inside the block.
+
+3.3 Keep-outs
+-------------
+
+The abstract blocks Metal1 to TopMetal1 over the whole outline, so the chip
+can neither place cells nor route on these layers over the block. TopMetal2
+is free over the block for the chip's supply straps and long wires. The
+signal pins are reached from the south only, and the chip should leave a
+routing channel along the south edge between x = 742 and 1,670 um for the
+234 wires. The abstract carries the antenna data of every pin (gate and
+diffusion areas, metal areas and the ratios already reached inside the
+block), so that the chip's antenna repair can judge each wire that ends on
+the block.
+
+4 Clocks and resets
+===================
+
+4.1 Clock latency
+-----------------
+
+``clk`` and ``host_clk`` are asynchronous. The timing views give the
+insertion delay from each clock port. The table gives the earliest and the
+latest clock pin at zero input transition, without derates, and the mean
+register arrival that the port budgets count from. The mean is that of the
+committed constraints, with their ``sg13g2_buf_8`` clock driver and the
+average of the 5% early and late derates, so it includes the driver's delay.
+All figures are in ns, from the timing views and constraints that the
+views build wrote for the frozen build of commit ``d5350bb``.
+
+====== ============ ============ ============ ============ ============ ============
+Corner ``clk``      ``clk``      ``clk``      ``host_clk`` ``host_clk`` ``host_clk``
+       earliest     latest       mean         earliest     latest       mean
+====== ============ ============ ============ ============ ============ ============
+slow   0.89         1.59         1.61         0.62         0.63         0.71
+typ    0.56         0.98         1.00         0.39         0.40         0.45
+fast   0.37         0.64         0.65         0.26         0.27         0.29
+====== ============ ============ ============ ============ ============ ============
+
+The earliest ``clk`` pins are the SRAMs' clock pins, which the clock tree
+drives about 0.5 ns ahead of the registers by design. The chip's clock tree
+must treat each clock port as a pin with the latency of the timing view, and
+arrive at the block earlier by that amount than at the neighbour's
+registers. Otherwise the hold time at the block's inputs grows by the
+block's latency (about 1.1 ns at the slow corner for ``aud_in0_data``).
+
+4.2 Resets
+----------
+
+Each reset is active low, asynchronous at its pin and synchronized in its
+own domain by two flops. Both clocks must run while both resets are held
+low at power-up, because the reset sequencer and the FIFO pointers are
+cleared through their own clocks. A reset of either domain alone is allowed
+at any time. The table gives what each reset does (interface specification,
+section 2).
+
+============== ============ ==================================================================
+Reset          Clock        Effect
+============== ============ ==================================================================
+``rst_n``      ``clk``      The host side clears its side of both host FIFOs and acknowledges.
+                            The SRAM enables are then turned off and the core's logic is
+                            reset. Program and data memory keep their contents, and the core
+                            is halted with cause 0 after the release.
+``host_rst_n`` ``host_clk`` The host side and the core's side of both host FIFOs are cleared.
+                            A packet in progress is dropped, and the receiver waits for the
+                            RESYNC word. The core and the audio and status ports run on.
+============== ============ ==================================================================
+
+A low level of ``rst_n`` held for two ``clk`` periods is always seen. No
+port accepts a transfer while the logic behind it is in reset, and section
+2.4 of the interface specification gives every output in that state. The
+host side reopens only when both sides of both FIFOs are clear. After a core
+reset the host must wait for the STATUS packet with bit 8 set before it
+sends the next packet.
+
+In scan shift both clocks are driven by the tester at 40 ns, with
+``test_mode`` at 1 and ``scan_en`` timed as an input. ``test_mode`` and
+``scan_en`` must be held at 0 in functional operation.
+
+5 Port timing
+=============
+
+The budgets are the specification's and count from the mean clock arrival
+at the block's registers (section 4.1). They assume the drivers and loads of
+the block specification, section 5. The timing views hold the same relation
+as setup and hold arcs against the clock ports. The paths from
+``aud_out0_ready``, ``aud_out1_ready`` and ``host_tx_ready`` act on the
+output registers in the same cycle, so the neighbouring block must meet its
+output delay on these three ready signals as on every other input.
+
+6 Power
+=======
+
+The drops of the chip's grid and of the block's own grid add at every cell,
+so the specification's limit of 3% static drop per rail is shared out
+between the two levels. The block's share is what it uses itself, and the
+rest is left to the chip, as given below.
+
+================================= ============ ==============================================
+Item                              Per rail     Source
+================================= ============ ==============================================
+Limit of the specification        3%           block specification
+Drop inside the block             0.024%       whole sign-off run with ``--record`` on the
+                                               build of commit ``ed4e7d7``, typical corner,
+                                               every TopMetal1 strap held at the supply
+Left to the chip at the straps    2.976%       the limit less the block's drop
+================================= ============ ==============================================
+
+The chip's grid must hold its own drop, measured at the block's TopMetal1
+straps, within 2.976% of each rail. The same run drew 40.0 mW in the filter
+workload, which is about 33 mA at 1.2 V. The drop of the ECO build has not
+been measured.
+
+7 ECO build
+===========
+
+The kit's late update is taken as an ECO on the frozen database at the same
+targets (block specification, section 10). The table gives what differs in
+the ECO's views.
+
+=================== ==========================================================================
+View                Difference from the frozen views
+=================== ==========================================================================
+netlists            no ``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_dlygate4sd*_1`` or
+                    ``sg13g2_a22oi_1``, other cells changed within the ECO's 10% limit, and tie
+                    cells on the spare inputs of the ``sg13g2_a221oi_1`` that replace
+                    ``sg13g2_a22oi_1``
+SPEF                extracted with the updated kit's wire capacitance, 15% higher on Metal1 to
+                    Metal5 and 10% higher on TopMetal1
+timing views        computed from that SPEF on the changed netlist
+SDC                 the same constraints, with reference pins chosen on the ECO's clock tree
+GDS                 the ECO's layout, ``onagadori_dsp_eco.gds`` in the ECO build
+LEF, pins, supply   unchanged: the same outline, pins, straps and obstructions
+=================== ==========================================================================
+
+The ECO's views describe the block on the updated kit, so the chip that
+takes them must be timed and extracted with that kit too. The ECO's clock
+latency is given below in ns, with the columns of section 4.1, from
+``make views-eco`` on the ECO build made after commit ``bd0a8ea``.
+
+====== ============ ============ ============ ============ ============ ============
+Corner ``clk``      ``clk``      ``clk``      ``host_clk`` ``host_clk`` ``host_clk``
+       earliest     latest       mean         earliest     latest       mean
+====== ============ ============ ============ ============ ============ ============
+slow   0.76         1.49         1.59         0.67         0.71         0.84
+typ    0.47         0.92         0.97         0.44         0.44         0.53
+fast   0.31         0.59         0.62         0.29         0.30         0.34
+====== ============ ============ ============ ============ ============ ============
+
+The pin tables, supply pins and obstructions of the two abstracts were
+compared and are equal, and the ECO's plain netlist holds no banned cell.
