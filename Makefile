@@ -179,19 +179,8 @@ equiv: $(NETLIST)
 #------------------------------------------------------------------------------
 # Hand-off views
 #------------------------------------------------------------------------------
-VIEWS := build/views
-
-views: $(GDS) $(FLOW)/10_final.odb
-	mkdir -p $(VIEWS)
-	cp $(GDS) $(VIEWS)/$(TOP).gds
-	cp $(FLOW)/10_final.v $(VIEWS)/$(TOP).v
-	cp $(FLOW)/10_final.spef $(VIEWS)/$(TOP).spef
-	cp $(SDC) $(VIEWS)/$(TOP).sdc
-	grep -v '^[[:space:]]*set_driving_cell' $(SDC) > $(VIEWS)/$(TOP)_views.sdc
-	for step in abstract slow typ fast; do \
-	    VIEW_DIR=$(VIEWS) VIEW_STEP=$$step $(LAYOUT) $(LOGS)/views_$$step.log flow/views.tcl || exit 1; \
-	done
-	@ls $(VIEWS)
+include flow/views.mk
+include eco/eco.mk
 
 #------------------------------------------------------------------------------
 # Routed design check and CI flow
@@ -287,7 +276,7 @@ target-checks-selftest:
 UNIT       := build/unit
 UNIT_BENCH := alu branch_compare shift_alu muldiv mac_unit lsu async_fifo reset_control host_link core
 
-.PHONY: model-test unit ci ci-parts ci-bench ci-early ci-checks signoff signoff-checks $(UNIT_BENCH:%=unit-%)
+.PHONY: model-test unit ci ci-parts ci-bench ci-early ci-checks record release signoff signoff-frozen signoff-eco-build signoff-eco signoff-checks scan-sim-final target-checks-final $(UNIT_BENCH:%=unit-%)
 
 # The reference model against typed-in answers, and the committed cases
 # against a fresh build of them
@@ -340,12 +329,58 @@ ci-parts: model-test unit ci-bench ci-flow ci-early ci-checks
 
 # The own checks on the final layout
 signoff-checks: $(FLOW)/10_final.odb
+	@status=0; \
+	for target in check check_selftest check_flow scan-sim-final reset-sim reset-sim-selftest \
+	              target-checks-final target-checks-selftest bench-4state equiv_routed; do \
+	    $(MAKE) --no-print-directory $$target || { echo "signoff-checks: FAIL $$target"; status=1; }; \
+	done; \
+	exit $$status
+
+scan-sim-final:
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW)/10_final.v
-	$(MAKE) --no-print-directory reset-sim
+
+target-checks-final:
 	$(MAKE) --no-print-directory target-checks TARGET_DB=$(FLOW)/10_final.odb TARGET_SPEF=$(FLOW)/10_final_slow.spef
 
-# From a clean checkout: every stage to GDS and the views, the whole
-# sign-off run, then the own checks
-signoff: $(GDS) views
-	signoff run signoff/$(TOP).toml --out build/signoff
-	$(MAKE) --no-print-directory signoff-checks
+# The record's figures, renewed from the built designs by the checks that
+# make them, with the files of the run
+RECORD_CHECKS := bench,size,placement,routing,exceptions,slack,power
+
+record: views
+	signoff run signoff/$(TOP).toml --only $(RECORD_CHECKS) --record --out build/signoff/record
+	signoff run signoff/$(TOP)_eco.toml --only $(RECORD_CHECKS) --record --out build/signoff/record_eco
+
+# From a clean checkout: the frozen design through GDS and its views, then
+# its whole sign-off run and own checks while the ECO is built beside it,
+# then the ECO's whole sign-off run and checks. One sign-off runs at a
+# time, every part runs, and the verdict comes at the end.
+SIGNOFF_OPTIONS ?= --record
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory -j 2 signoff-frozen signoff-eco-build || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	echo "signoff: exit $$status"; \
+	exit $$status
+
+signoff-frozen: $(GDS) views-frozen
+	@status=0; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_OPTIONS) --out build/signoff/$(TOP) || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
+
+signoff-eco-build: $(FLOW)/10_final.odb
+	$(MAKE) --no-print-directory eco-gds views-eco
+
+signoff-eco:
+	@status=0; \
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_OPTIONS) --out build/signoff/$(TOP)_eco || status=1; \
+	for target in eco-checks eco-checks-selftest eco-kit-selftest eco-equiv views-selftest; do \
+	    $(MAKE) --no-print-directory $$target || { echo "signoff-eco: FAIL $$target"; status=1; }; \
+	done; \
+	exit $$status
+
+# The release bars for both designs, on a build that has passed
+release: views
+	signoff run signoff/$(TOP).toml --release --out build/signoff/release
+	signoff run signoff/$(TOP)_eco.toml --release --out build/signoff/release_eco

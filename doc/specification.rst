@@ -362,6 +362,14 @@ fast corner. It then repairs timing at the new capacitance and routes
 incrementally. No SRAM, pin or outline edge moves, and at most 10% of the
 other standard-cell instances change.
 
+The routed frozen design holds about 15,800 ``sg13g2_inv_1``, 9,600
+``sg13g2_buf_1`` and 19,200 ``sg13g2_a22oi_1`` cells. Their replacements are
+one site (inverter, buffer) and two sites (``sg13g2_a221oi_1``) wider, so
+the frozen placement keeps those sites free to the right of each one
+(``set_placement_padding`` in every stage). Without that room, a trial swap
+on a copy of the routed design moved 8.1% of the other cells when they
+were free to move; with it, 13 (run record ``runs/eco_room.rst``).
+
 11 Sizing
 =========
 
