@@ -328,10 +328,10 @@ ci:
 ci-parts: model-test unit ci-bench ci-flow ci-early ci-checks
 
 # The own checks on the final layout
-signoff-checks: $(FLOW)/10_final.odb
+signoff-checks: $(FLOW)/10_final.odb views-frozen
 	@status=0; \
 	for target in check check_selftest check_flow scan-sim-final reset-sim reset-sim-selftest \
-	              target-checks-final target-checks-selftest bench-4state equiv_routed; do \
+	              target-checks-final target-checks-selftest bench-4state equiv_routed views-selftest; do \
 	    $(MAKE) --no-print-directory $$target || { echo "signoff-checks: FAIL $$target"; status=1; }; \
 	done; \
 	exit $$status
@@ -351,34 +351,31 @@ record: views
 	signoff run signoff/$(TOP)_eco.toml --only $(RECORD_CHECKS) --record --out build/signoff/record_eco
 
 # From a clean checkout: the frozen design through GDS and its views, then
-# its whole sign-off run and own checks while the ECO is built beside it,
-# then the ECO's whole sign-off run and checks. One sign-off runs at a
-# time, every part runs, and the verdict comes at the end.
+# its whole sign-off run beside its own checks and the ECO's build and
+# checks, then the ECO's whole sign-off run. One sign-off runs at a time,
+# every part runs, and the verdict comes at the end.
 SIGNOFF_OPTIONS ?= --record
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -j 2 signoff-frozen signoff-eco-build || status=1; \
+	$(MAKE) --no-print-directory -j 3 signoff-frozen signoff-checks signoff-eco-build || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	echo "signoff: exit $$status"; \
 	exit $$status
 
 signoff-frozen: $(GDS) views-frozen
-	@status=0; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_OPTIONS) --out build/signoff/$(TOP) || status=1; \
-	$(MAKE) --no-print-directory signoff-checks || status=1; \
-	exit $$status
+	signoff run signoff/$(TOP).toml $(SIGNOFF_OPTIONS) --out build/signoff/$(TOP)
 
 signoff-eco-build: $(FLOW)/10_final.odb
-	$(MAKE) --no-print-directory eco-gds views-eco
-
-signoff-eco:
 	@status=0; \
-	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_OPTIONS) --out build/signoff/$(TOP)_eco || status=1; \
-	for target in eco-checks eco-checks-selftest eco-kit-selftest eco-equiv views-selftest; do \
-	    $(MAKE) --no-print-directory $$target || { echo "signoff-eco: FAIL $$target"; status=1; }; \
+	$(MAKE) --no-print-directory eco-gds views-eco || exit 1; \
+	for target in eco-checks eco-checks-selftest eco-kit-selftest eco-equiv; do \
+	    $(MAKE) --no-print-directory $$target || { echo "signoff-eco-build: FAIL $$target"; status=1; }; \
 	done; \
 	exit $$status
+
+signoff-eco:
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_OPTIONS) --out build/signoff/$(TOP)_eco
 
 # The release bars for both designs, on a build that has passed
 release: views

@@ -21,7 +21,7 @@ ECO_ENV = FLOW_DIR=$(ECO) ECO_KIT=$(ECO_KIT) ECO_START=$(ECO_FROZEN).odb
 #------------------------------------------------------------------------------
 eco-kit: $(ECO_KIT)/dont_use.txt
 
-$(ECO_KIT)/dont_use.txt: eco/kit.py eco/banned_cells.txt eco/swap_table.txt
+$(ECO_KIT)/dont_use.txt: eco/kit.py eco/banned_cells.txt eco/swap_table.txt flow/setup.tcl
 	python3 eco/kit.py --out $(ECO_KIT)
 
 # Each bad list or table must stop the kit build

@@ -326,8 +326,8 @@ def raise_rc(text, raised_lef, changes):
 #------------------------------------------------------------------------------
 # Each 'Metal N FAMILY' table gives the capacitance of a wire on layer N.
 # Its rows are distance, coupling, fringe and resistance; both capacitance
-# columns are raised. RESOVER tables hold resistance only.
-def raise_rules(text, changes):
+# columns are scaled. RESOVER tables hold resistance only.
+def scale_rules(text, factors):
     output = []
     factor = None
     rows = {}
@@ -337,9 +337,8 @@ def raise_rules(text, changes):
     for line in text.splitlines():
         header = re.match(r"^Metal\s+(\d+)\s+(\w+)", line)
         if header:
-            name = RULES_LAYERS[int(header.group(1)) - 1]
-            factor = None if header.group(2) == "RESOVER" else CAPACITANCE_FACTOR.get(name)
-            current = name
+            current = RULES_LAYERS[int(header.group(1)) - 1]
+            factor = None if header.group(2) == "RESOVER" else factors.get(current)
         fields = line.split()
         if factor is not None and len(fields) == 4 and re.fullmatch(r"[0-9.eE+-]+", fields[0]):
             fields[1] = f"{float(fields[1]) * factor:.6g}"
@@ -347,11 +346,21 @@ def raise_rules(text, changes):
             rows[current] = rows.get(current, 0) + 1
             line = " ".join(fields)
         output.append(line)
-    for name in CAPACITANCE_FACTOR:
+    for name in factors:
         if not rows.get(name):
             fail(f"extraction rules hold no capacitance row of {name}")
-        changes.append(f"rules {name}: {rows[name]} rows x {CAPACITANCE_FACTOR[name]}")
-    return "\n".join(output) + "\n"
+    return "\n".join(output) + "\n", rows
+
+
+# Sign-off extracts each corner with the rules that it is given, so the
+# slow and fast corners get copies scaled as the flow scales its extraction
+def corner_scale():
+    text = read("flow/setup.tcl")
+    found = re.search(r"^set rc_scale \{([^}]*)\}", text, re.M)
+    if not found:
+        fail("flow/setup.tcl sets no rc_scale")
+    words = found.group(1).split()
+    return {corner: float(value) for corner, value in zip(words[0::2], words[1::2])}
 
 
 #------------------------------------------------------------------------------
@@ -372,7 +381,14 @@ def main():
     changes = []
     lef = raise_lef(read(os.path.join(PLATFORM, "lef", "sg13g2_tech.lef")), changes)
     rc = raise_rc(read(os.path.join(PLATFORM, "setRC.tcl")), lef, changes)
-    rules = raise_rules(read(os.path.join(PLATFORM, "rcx_patterns.rules")), changes)
+    rules, rows = scale_rules(read(os.path.join(PLATFORM, "rcx_patterns.rules")), CAPACITANCE_FACTOR)
+    for name, factor in CAPACITANCE_FACTOR.items():
+        changes.append(f"rules {name}: {rows[name]} rows x {factor}")
+
+    corner_rules = {}
+    for corner, scale in corner_scale().items():
+        corner_rules[f"rcx_patterns_{corner}.rules"] = scale_rules(rules, {name: scale for name in RULES_LAYERS})[0]
+        changes.append(f"rules of the {corner} corner: every capacitance x {scale}")
 
     outputs = {
         "dont_use.txt": "".join(f"{name}\n" for name in banned),
@@ -381,6 +397,7 @@ def main():
         "sg13g2_tech.lef": lef,
         "setRC.tcl": rc,
         "rcx_patterns.rules": rules,
+        **corner_rules,
         "kit_update.txt": "".join(f"banned {name} ({classes[name]})\n" for name in banned)
                           + "".join(f"{line}\n" for line in changes),
     }

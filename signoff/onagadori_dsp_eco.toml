@@ -18,13 +18,16 @@ gds   = "build/eco/onagadori_dsp_eco.gds"
 # Updated kit
 # ------------------------------------------------------------------------------
 # Technology LEF and extraction rules with the raised wire capacitance,
-# built by eco/kit.py from the installed kit (make eco-kit)
+# built by eco/kit.py from the installed kit (make eco-kit). The slow and
+# fast corners take copies of the rules with every capacitance scaled as
+# the flow scales its corners (12% up and down), since sign-off uses a
+# corner's own rules as given.
 [platform]
 lef = ["build/eco/kit/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"]
 
 [[corner]]
 name = "slow_1p08V_125C"
-rcx  = "build/eco/kit/rcx_patterns.rules"
+rcx  = "build/eco/kit/rcx_patterns_slow.rules"
 
 [[corner]]
 name = "typ_1p20V_25C"
@@ -32,7 +35,7 @@ rcx  = "build/eco/kit/rcx_patterns.rules"
 
 [[corner]]
 name = "fast_1p32V_m40C"
-rcx  = "build/eco/kit/rcx_patterns.rules"
+rcx  = "build/eco/kit/rcx_patterns_fast.rules"
 
 # ------------------------------------------------------------------------------
 # What the ECO keeps
