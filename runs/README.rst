@@ -12,7 +12,9 @@ corner in ``func`` (hold at the fast corner), and the area is the
 standard-cell area. From the first layout on, slacks are sign-off's, and
 the overflow is the global router's count of tracks over its adjusted
 capacity. The two layouts of commit ``9431ff0`` were built with the layout
-stages of their record, before these were committed.
+stages of their record, before these were committed. The layout of commit
+``23a3212`` was built from its files before they were committed; CI and the
+clean-checkout run of later commits rebuilt the same design.
 
 ========== ========= =================== ======= ========= ======= ========= ===== ============ =============================
 Commit     LANES     Stage reached       WNS     TNS       Hold    Overflow  DRC   Area (mm2)   Record
@@ -21,4 +23,12 @@ Commit     LANES     Stage reached       WNS     TNS       Hold    Overflow  DRC
 9431ff0    2         GDS, sign-off       -0.235  -0.243    +0.065  149       0     1.54         ``first_pass.rst``
 9431ff0    2         GDS, sign-off       +0.292  0         +0.058  96        0     1.55         ``first_pass.rst``
 ed4e7d7    2         GDS, sign-off       +0.292  0         +0.058  96        0     1.55         ``record_run_signoff.txt``
+23a3212    2         GDS, sign-off but   +0.109  0         +0.026  2         0     1.55         ``groute_overflow.rst``,
+                     bench                                                                      ``sram_clock_lead.rst``,
+                                                                                                ``eco_room.rst``
+bd0a8ea    2         CI, routed          +0.146  0         +0.033  2         0     1.55         ``ci_time.rst`` (flow's slacks)
+0019ddf    2         clean checkout,     +0.109  0         +0.026  2         0     1.55         ``clean_signoff.txt``
+                     GDS, sign-off
+0019ddf    2 (ECO)   ECO, sign-off but   +0.029  0         +0.077  --        --    1.71         ``eco.rst``
+                     DRC
 ========== ========= =================== ======= ========= ======= ========= ===== ============ =============================

@@ -20,12 +20,12 @@ TopMetal1 supply strap crosses the gcell column.
 
 The first global route is summarized below.
 
-===================== ========= ======================================
-Direction (layers)    Tracks    In gcell columns under a strap
-===================== ========= ======================================
-Vertical (Metal2, 4)  120       102
-Horizontal (Metal3, 5) 26       20
-===================== ========= ======================================
+====================== ========= ======================================
+Direction (layers)     Tracks    In gcell columns under a strap
+====================== ========= ======================================
+Vertical (Metal2, 4)   120       102
+Horizontal (Metal3, 5) 26        20
+====================== ========= ======================================
 
 The worst gcell edges had a vertical capacity of 6 to 8 tracks, against
 about 15 to 20 elsewhere, and every one of them lay under a strap. The

@@ -2,17 +2,34 @@ name,figure,value
 onagadori_dsp,bench_cycles,30369
 onagadori_dsp,bench_fir_macs_per_cycle,3.9948
 onagadori_dsp,bench_mac_lanes,2
-onagadori_dsp,cell_area_um2,1.54643e+06
+onagadori_dsp,cell_area_um2,1.55394e+06
 onagadori_dsp,core_area_um2,3.57958e+06
 onagadori_dsp,die_area_um2,3.66445e+06
 onagadori_dsp,excepted_endpoints,178
 onagadori_dsp,exceptions,9
-onagadori_dsp,hold_slack_ns,0.058096
+onagadori_dsp,hold_slack_ns,0.026101
 onagadori_dsp,mac_efficiency,0.9987
 onagadori_dsp,max_delays_ns,8
 onagadori_dsp,period_ns,8
-onagadori_dsp,power_mw,40.0439
-onagadori_dsp,setup_slack_ns,0.292351
-onagadori_dsp,synth_cells,94038
-onagadori_dsp,timed_endpoints,68173
-onagadori_dsp,wire_length_um,5.99768e+06
+onagadori_dsp,power_mw,40.3926
+onagadori_dsp,setup_slack_ns,0.109447
+onagadori_dsp,synth_cells,94732
+onagadori_dsp,timed_endpoints,68180
+onagadori_dsp,wire_length_um,6.05991e+06
+onagadori_dsp_eco,bench_cycles,30369
+onagadori_dsp_eco,bench_fir_macs_per_cycle,3.9948
+onagadori_dsp_eco,bench_mac_lanes,2
+onagadori_dsp_eco,cell_area_um2,1.71046e+06
+onagadori_dsp_eco,core_area_um2,3.57958e+06
+onagadori_dsp_eco,die_area_um2,3.66445e+06
+onagadori_dsp_eco,excepted_endpoints,178
+onagadori_dsp_eco,exceptions,9
+onagadori_dsp_eco,hold_slack_ns,0.077217
+onagadori_dsp_eco,mac_efficiency,0.9987
+onagadori_dsp_eco,max_delays_ns,8
+onagadori_dsp_eco,period_ns,8
+onagadori_dsp_eco,power_mw,41.2016
+onagadori_dsp_eco,setup_slack_ns,0.02927
+onagadori_dsp_eco,synth_cells,94732
+onagadori_dsp_eco,timed_endpoints,68180
+onagadori_dsp_eco,wire_length_um,6.33824e+06
