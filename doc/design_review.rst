@@ -40,7 +40,7 @@ DR-07  high     A reset of one domain changes the other's      The other domain 
 DR-08  high     A reset in mid-payload leaves the packet       Both engines return to a packet boundary;      ``test=core_reset``,
                 engines out of frame                           RESYNC; a cut transmit packet is dropped       ``test=host_reset``,
                                                                whole; STATUS after a core reset               ``tb_dsp_host_link``
-DR-09  high     The kit update bans cells that no allowed cell Swap table, free site beside each banned cell, ECO run (not yet built)
+DR-09  high     The kit update bans cells that no allowed cell Swap table, free site beside each banned cell, ECO run and its own checks
                 can replace one for one                        early SRAM clock keeps delay gates few
 DR-10  medium   ``scan_en`` tree and reset bypass timed in no  ``shift`` holds only ``test_mode`` and times   shift-mode timing in sign-off
                 mode                                           ``scan_en``
@@ -48,8 +48,8 @@ DR-11  high     Turned SRAMs' supply stripes run parallel to   TopMetal1 straps 
                 the Metal5 straps and stay unconnected         column macros
 DR-12  high     Columns of three turned macros do not fit the  Corner macros moved to the south corners,      floorplan check in CI
                 core                                           columns of two
-DR-13  medium   SRAM address pins miss hold by 0.33 ns         SRAM clock pins 0.5 ns ahead of the mean       minimum-delay report after the clock
-                                                               register clock                                 tree (not yet built)
+DR-13  medium   SRAM address pins miss hold by 0.33 ns         SRAM clock pins 0.34 to 0.90 ns ahead of the   target check of the SRAM clock lead
+                                                               mean register clock (specification, 7.1)       on extracted parasitics
 DR-14  medium   A one-stage 32 x 32 multiply needs 7.5 ns      Two-stage integer multiply                     placed timing at the slow corner
 ====== ======== ============================================== ============================================== ======================================
 
@@ -110,9 +110,9 @@ FR-3   low      The planned arrangement fits from 1.53 mm2 of  Number corrected;
 4 Status
 ========
 
-The status of each row, from the testbench runs, unit benches and the
-whole sign-off run of commit ``ed4e7d7`` (``runs/first_pass.rst``), is
-given below.
+The status of each row is given below, from the testbench runs, the unit
+benches and the ``make signoff`` run from a clean checkout of commit
+``0019ddf`` (``runs/clean_signoff.txt``).
 
 ============ =========== ================================================================================
 ID           Status      Evidence
@@ -127,18 +127,21 @@ DR-06        passes      test=conflicts; tb_dsp_lsu directed DR-06 cases
 DR-07        passes      tb_dsp_reset_control sweep; test=core_reset (25 resets) and test=host_reset
                          (16); sign-off crossings 10 of 10
 DR-08        passes      test=core_reset, test=host_reset, tb_dsp_host_link
-DR-09        open        the kit-update ECO is not built yet; 33 delay cells and every sg13g2_a22oi_1,
-                         inv_1 and buf_1 remain for it
+DR-09        open        ECO built in the clean run: no banned cell, 9.61% of the other cells changed,
+                         SRAMs in place; ECO sign-off without DRC passes 28 checks; DRC and a whole
+                         ECO sign-off run still to be seen (runs/eco.rst)
 DR-10        passes      sign-off constrained and slack in shift: no unconstrained endpoint, shift setup
-                         +16.7 ns
-DR-11        passes      sign-off grid 7 of 7 and IR drop 0.024%
-DR-12        passes      floorplan check, 115 items; superseded by the changed floorplan of section 3
-DR-13        listed miss SRAM clocks lead by 0.62 to 0.65 ns (own target check, extracted, slow corner)
-                         against 0.5 +/- 0.1 ns; 33 delay cells; sign-off hold +0.058 ns
-DR-14        passes      sign-off setup +0.292 ns at the slow corner in func
+                         +17.2 ns
+DR-11        passes      sign-off grid 7 of 7 and IR drop 0.081% (via stacks two cuts across)
+DR-12        passes      floorplan check, 117 items, frozen outline included; superseded by the changed
+                         floorplan of section 3
+DR-13        passes      SRAM clocks lead the mean register clock by 0.58 to 0.62 ns (own target check,
+                         extracted, slow corner) in the window of 0.34 to 0.90 ns derived in the
+                         specification, section 7.1; sign-off hold +0.026 ns
+DR-14        passes      sign-off setup +0.109 ns at the slow corner in func
 R2-1 to R2-3 passes      test=core_reset, tb_dsp_reset_control, tb_dsp_host_link
 R2-4         passes      test=addressing at every offset near a buffer end
-R2-5         passes      test=loops (one-pair body, count 64); tb_dsp_core
+R2-5         passes      test=loops (one-pair body, count 64); tb_dsp_core; four-state runs 12 of 12
 R2-6         passes      test=audio, test=host; bench assertion that each word transfers once
 FR-1 to FR-3 fixed       specification, sections 7 and 9.2; floorplan check
 ============ =========== ================================================================================

@@ -83,8 +83,8 @@ The 234 signal pins lie on the south edge in the order of the neighbouring
 audio interconnect (block specification, section 9.3). Each pin is a
 0.20 x 0.72 um shape on Metal2 or Metal4 at the die edge, and the layers
 alternate from Metal2 at the west end. The groups lie as below, in um from
-the west edge of the die, as read from the routed DEF of the frozen build of
-commit ``d5350bb``.
+the west edge of the die, as read from the routed DEF of the frozen design
+built by ``make signoff`` from a clean checkout of commit ``0019ddf``.
 
 ===== ================================ ========== ========== ======
 Group Ports                            First x    Last x     Pins
@@ -146,28 +146,30 @@ the block.
 
 ``clk`` and ``host_clk`` are asynchronous. The timing views give the
 insertion delay from each clock port. The table gives the earliest and the
-latest clock pin at zero input transition, without derates, and the mean
-register arrival that the port budgets count from. The mean is that of the
-committed constraints, with their ``sg13g2_buf_8`` clock driver and the
-average of the 5% early and late derates, so it includes the driver's delay.
-All figures are in ns, from the timing views and constraints that the
-views build wrote for the frozen build of commit ``d5350bb``.
+latest clock pin for a rising edge at the port, and the mean register
+arrival that the port budgets count from. The mean is that of the committed
+constraints, with their ``sg13g2_buf_8`` clock driver and the average of the
+5% early and late derates, so it includes the driver's delay. All figures
+are in ns, from the latency reports and constraints that the views build
+wrote for the frozen design in the clean-checkout run of commit
+``0019ddf``.
 
 ====== ============ ============ ============ ============ ============ ============
 Corner ``clk``      ``clk``      ``clk``      ``host_clk`` ``host_clk`` ``host_clk``
        earliest     latest       mean         earliest     latest       mean
 ====== ============ ============ ============ ============ ============ ============
-slow   0.89         1.59         1.61         0.62         0.63         0.71
-typ    0.56         0.98         1.00         0.39         0.40         0.45
-fast   0.37         0.64         0.65         0.26         0.27         0.29
+slow   0.85         1.67         1.61         0.59         0.66         0.71
+typ    0.53         1.03         1.00         0.37         0.42         0.45
+fast   0.35         0.67         0.65         0.24         0.29         0.29
 ====== ============ ============ ============ ============ ============ ============
 
 The earliest ``clk`` pins are the SRAMs' clock pins, which the clock tree
-drives about 0.5 ns ahead of the registers by design. The chip's clock tree
+drives 0.34 to 0.90 ns ahead of the mean register clock by design (block
+specification, section 7.1). The chip's clock tree
 must treat each clock port as a pin with the latency of the timing view, and
 arrive at the block earlier by that amount than at the neighbour's
 registers. Otherwise the hold time at the block's inputs grows by the
-block's latency (about 1.1 ns at the slow corner for ``aud_in0_data``).
+block's latency.
 
 4.2 Resets
 ----------
@@ -225,16 +227,18 @@ rest is left to the chip, as given below.
 Item                              Per rail     Source
 ================================= ============ ==============================================
 Limit of the specification        3%           block specification
-Drop inside the block             0.024%       whole sign-off run with ``--record`` on the
-                                               build of commit ``ed4e7d7``, typical corner,
-                                               every TopMetal1 strap held at the supply
-Left to the chip at the straps    2.976%       the limit less the block's drop
+Drop inside the block             0.081%       sign-off run of ``make signoff`` from a clean
+                                               checkout of commit ``0019ddf``, typical
+                                               corner, every TopMetal1 strap held at the
+                                               supply
+Left to the chip at the straps    2.919%       the limit less the block's drop
 ================================= ============ ==============================================
 
 The chip's grid must hold its own drop, measured at the block's TopMetal1
-straps, within 2.976% of each rail. The same run drew 40.0 mW in the filter
-workload, which is about 33 mA at 1.2 V. The drop of the ECO build has not
-been measured.
+straps, within 2.919% of each rail. The same run drew 40.4 mW in the filter
+workload, which is about 34 mA at 1.2 V. The ECO build drops 0.085% and draws 41.2 mW
+in the same workload (its sign-off run without DRC, same clean-checkout
+run).
 
 7 ECO build
 ===========
@@ -261,15 +265,15 @@ LEF, pins, supply   unchanged: the same outline, pins, straps and obstructions
 The ECO's views describe the block on the updated kit, so the chip that
 takes them must be timed and extracted with that kit too. The ECO's clock
 latency is given below in ns, with the columns of section 4.1, from
-``make views-eco`` on the ECO build made after commit ``bd0a8ea``.
+``make views-eco`` in the same clean-checkout run.
 
 ====== ============ ============ ============ ============ ============ ============
 Corner ``clk``      ``clk``      ``clk``      ``host_clk`` ``host_clk`` ``host_clk``
        earliest     latest       mean         earliest     latest       mean
 ====== ============ ============ ============ ============ ============ ============
-slow   0.76         1.49         1.59         0.67         0.71         0.84
-typ    0.47         0.92         0.97         0.44         0.44         0.53
-fast   0.31         0.59         0.62         0.29         0.30         0.34
+slow   0.89         1.78         1.70         0.60         0.69         0.72
+typ    0.55         1.10         1.05         0.38         0.43         0.46
+fast   0.37         0.70         0.68         0.25         0.29         0.30
 ====== ============ ============ ============ ============ ============ ============
 
 The pin tables, supply pins and obstructions of the two abstracts were

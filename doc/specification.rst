@@ -398,3 +398,12 @@ The RTL is frozen at commit ``7c2b0c9``. The outline (die 2,411.52 x
 the RTL needs a reason from a report, a review or a failing test, and the
 review of section 1 of the design review if it changes the architecture.
 
+
+One change was made after the freeze. Under the four-state simulator,
+fetch predecoded the unwritten program words behind a program's last jump
+or ``ebreak``, and a ``loop`` found there made the fetch queue's counters
+unknown (run record ``runs/four_state_bench.rst``). Fetch now parks behind
+``jal``, ``jalr`` and ``ebreak`` until the redirect or halt that each of
+them brings (commit ``0a44767``). The change keeps the pipeline and the
+architecture, and the design was synthesized, proved equal and laid out
+again inside the frozen outline.
