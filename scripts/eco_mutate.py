@@ -3,11 +3,6 @@
 # eco_mutate.py : bad copies of the ECO netlist and DEF
 #==============================================================================
 # eco_mutate.py RECIPE ARGUMENT... --netlist V --def DEF --out ROOT
-# writes ROOT.v and ROOT.def. Recipes:
-#   banned FROM TO    the first FROM instance becomes a TO
-#   move STEP         every STEP-th placed standard cell moves one site right
-#   sram NAME DX      the SRAM NAME moves DX database units right
-#   orient NAME ORIENT
 
 import argparse
 import re
@@ -58,6 +53,7 @@ def main():
     with open(args.def_file) as handle:
         layout = handle.read()
 
+    # The first instance of one master becomes another
     kind, *values = args.recipe
     if kind == "banned":
         source, target = values
@@ -76,6 +72,7 @@ def main():
             return (target, x, y, orient)
 
         layout = components(layout, first)
+    # Every STEP-th placed cell one site to the right
     elif kind == "move":
         step = int(values[0])
         seen = 0
@@ -88,6 +85,7 @@ def main():
             return (master, x + SITE, y, orient) if seen % step == 0 else None
 
         layout = components(layout, every)
+    # One SRAM moved or turned
     elif kind == "sram":
         target, offset = values[0], int(values[1])
         layout = components(layout, lambda name, master, status, x, y, orient:
