@@ -27,6 +27,20 @@ Vertical (Metal2, 4)   120       102
 Horizontal (Metal3, 5) 26        20
 ====================== ========= ======================================
 
+The worst gcell edges of the first global route are listed below (7.2 um
+gcells, lower left and upper right corner in um).
+
+================================ ========== ======== ======== ============
+Gcell                            Direction  Capacity Usage    Under strap
+================================ ========== ======== ======== ============
+(1296.0, 784.8)-(1303.2, 792.0)  vertical   8        11       yes
+(1144.8, 568.8)-(1152.0, 576.0)  vertical   8        11       yes
+(1130.4, 576.0)-(1137.6, 583.2)  vertical   6        9        yes
+(1130.4, 568.8)-(1137.6, 576.0)  vertical   6        9        yes
+(1094.4, 568.8)-(1101.6, 576.0)  vertical   11       13       yes
+(1375.2, 763.2)-(1382.4, 770.4)  vertical   8        10       yes
+================================ ========== ======== ======== ============
+
 The worst gcell edges had a vertical capacity of 6 to 8 tracks, against
 about 15 to 20 elsewhere, and every one of them lay under a strap. The
 regions with most overflow were x 1000 to 1200 um, y 400 to 600 um (46
