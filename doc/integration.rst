@@ -238,7 +238,10 @@ The chip's grid must hold its own drop, measured at the block's TopMetal1
 straps, within 2.919% of each rail. The same run drew 40.4 mW in the filter
 workload, which is about 34 mA at 1.2 V. The ECO build drops 0.085% and draws 41.2 mW
 in the same workload (its sign-off run without DRC, same clean-checkout
-run).
+run). The run of release 1.0, from a clean checkout of commit ``346a1c4``,
+rebuilt both layouts, netlists and views byte for byte (the GDS files but
+their time stamps) and gave the same figures in whole sign-off runs of both
+designs (``runs/release_signoff.txt``).
 
 7 ECO build
 ===========

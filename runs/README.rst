@@ -31,4 +31,9 @@ bd0a8ea    2         CI, routed          +0.146  0         +0.033  2         0  
                      GDS, sign-off
 0019ddf    2 (ECO)   ECO, sign-off but   +0.029  0         +0.077  --        --    1.71         ``eco.rst``
                      DRC
+346a1c4    2         release 1.0: clean  +0.109  0         +0.026  2         0     1.55         ``release_signoff.txt``
+                     checkout, GDS,
+                     sign-off, release
+346a1c4    2 (ECO)   release 1.0: ECO,   +0.029  0         +0.077  --        0     1.71         ``release_signoff.txt``,
+                     sign-off, release                                                          ``eco.rst``
 ========== ========= =================== ======= ========= ======= ========= ===== ============ =============================

@@ -11,6 +11,11 @@ Run Record: Kit-Update ECO
 
 The ECO figures below come from ``make signoff`` run from a clean checkout
 of commit ``0019ddf`` with an empty build folder (``runs/clean_signoff.txt``).
+The run of release 1.0, ``make signoff SIGNOFF_OPTIONS=--release`` from a
+clean checkout of commit ``346a1c4`` (``runs/release_signoff.txt``), built
+the same ECO again: its DEF, netlists and views are equal byte for byte to
+those of the first run, and its GDS differs only in the time stamps of its
+structures.
 It built the frozen design, then the ECO on its routed database with
 ``make eco-gds views-eco`` on 8 threads: the swap stage, four repair rounds
 and the final stage, each round with its own incremental detailed route
@@ -164,11 +169,15 @@ eco-equiv``, ``scan_en`` held low) ended equivalent. The bad cases of
 ``eco-checks-selftest`` (4) and ``eco-kit-selftest`` (3) each failed their
 check.
 
-The ECO's whole sign-off run was started by ``make signoff`` and stopped
-before its design rule decks ended, because they could not end before the
-landing (they took 6,150 s on the frozen design). Every other check was
-run on the same ECO build with ``--only`` and ``--record``. All 28 passed,
-with lock and record not applicable, as given below.
+The ECO's whole sign-off run of ``make signoff`` from the clean checkout of
+commit ``0019ddf`` was stopped before its design rule decks ended, because
+they could not end before that landing; every other check was run then on
+the same build with ``--only`` and ``--record``, and its figures stand in
+``runs/signoff.csv``. The run of release 1.0 then ran the ECO's whole
+sign-off with the release bars: SIGNOFF PASS, 31 checks passed, with
+rebuilt, levels and faults not applicable, and the record check found
+every figure within 2% of ``runs/signoff.csv`` (they were equal). Its
+figures are given below.
 
 =================================== ======================================
 Figure                              Value
@@ -180,11 +189,21 @@ port register skew                  0.122 ns
 frozen ports, pins, pin order,      4 of 4 pass
 outline
 LVS                                 11 of 11
+DRC                                 0 violations (3 of 3), kit's extra
+                                    rules left out by the release bars
 static IR drop                      0.085%
 power, test=fir                     41.2 mW
 standard-cell area                  1.71 mm2 (frozen 1.55 mm2)
-DRC                                 not run
 =================================== ======================================
+
+Because the release bars leave out the kit's extra rule decks on a design
+of over 10,000 cells, sign-off's DRC was also run alone on the ECO of the
+release build without them (``signoff run signoff/onagadori_dsp_eco.toml
+--only drc``, started beside the release run, 17:10 to 18:52 UTC): PASS, 3
+of 3 items and 0 violations with every deck, in 6,123 s; the excerpt ends
+``runs/release_signoff.txt``. On the frozen design those decks ran in the
+``--record`` run of commit ``0019ddf`` with 0 violations. Density was not
+checked in either run (sign-off's note).
 
 6 A repair without the tool's hold repair
 =========================================
