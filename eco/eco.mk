@@ -12,7 +12,14 @@ ECO_LOGS   := $(ECO)/logs
 ECO_GDS    := $(ECO)/$(TOP)_eco.gds
 ECO_FROZEN := $(FLOW)/10_final
 
-ECO_ENV = FLOW_DIR=$(ECO) ECO_KIT=$(ECO_KIT) ECO_START=$(ECO_FROZEN).odb
+# Hold is aimed 50 ps past 0 in the judges' timing (eco/repair.tcl), and
+# judged from host_clk to clk in shift with 80 ps more uncertainty
+# (eco/judge.tcl)
+ECO_HOLD_AIM        := 0.05
+ECO_CROSSING_MARGIN := 0.08
+
+ECO_ENV = FLOW_DIR=$(ECO) ECO_KIT=$(ECO_KIT) ECO_START=$(ECO_FROZEN).odb JUDGE_HOLD_TARGET=$(ECO_HOLD_AIM) \
+          JUDGE_CROSSING_MARGIN=$(ECO_CROSSING_MARGIN)
 
 .PHONY: eco-kit eco-kit-selftest eco-room eco eco-gds eco-equiv eco-checks eco-checks-selftest eco-signoff
 
@@ -58,10 +65,23 @@ $(ECO)/eco_1_swap.odb: $(ECO_STAMPS)/frozen eco/eco.tcl $(ECO_COMMON)
 	$(ECO_ENV) EXTRACT_STAGE=eco_1_swap $(LAYOUT) $(ECO_LOGS)/eco_1_swap_extract.log eco/extract.tcl
 
 # Each round repairs what the round before left, on its extracted wires,
-# and routes and extracts again. A round with nothing to repair only
-# writes its input again.
+# and routes and extracts again. Four judges time the round's input first,
+# each in one mode at one corner, side by side on a few threads each. A
+# round with nothing to repair only writes its input again.
+ECO_JUDGES := func_slow func_fast shift_slow shift_fast
+
+define eco_judge
+$(ECO)/judge/eco_$(1)_$(2)_$(3).tsv: $(ECO)/eco_$(1).odb eco/judge.tcl $(ECO_COMMON)
+	$(ECO_ENV) FLOW_THREADS=$(CHECK_THREADS) JUDGE_INPUT=eco_$(1) JUDGE_MODE=$(2) JUDGE_CORNER=$(3) \
+	    $(LAYOUT) $(ECO_LOGS)/judge_eco_$(1)_$(2)_$(3).log eco/judge.tcl
+	@tail -n 1 $(ECO_LOGS)/judge_eco_$(1)_$(2)_$(3).log
+endef
+
+$(foreach input,1_swap 2_repair 3_repair 4_repair,$(foreach judge,$(ECO_JUDGES),\
+    $(eval $(call eco_judge,$(input),$(word 1,$(subst _, ,$(judge))),$(word 2,$(subst _, ,$(judge)))))))
+
 define eco_round
-$(ECO)/eco_$(2).odb: $(ECO)/eco_$(1).odb eco/repair.tcl flow/report.tcl $(ECO_COMMON)
+$(ECO)/eco_$(2).odb: $(ECO)/eco_$(1).odb $(ECO_JUDGES:%=$(ECO)/judge/eco_$(1)_%.tsv) eco/repair.tcl flow/report.tcl $(ECO_COMMON)
 	$(ECO_ENV) REPAIR_INPUT=eco_$(1) REPAIR_OUTPUT=eco_$(2) $(LAYOUT) $(ECO_LOGS)/eco_$(2).log eco/repair.tcl
 	$(ECO_ENV) EXTRACT_STAGE=eco_$(2) $(LAYOUT) $(ECO_LOGS)/eco_$(2)_extract.log eco/extract.tcl
 endef
@@ -107,5 +127,5 @@ eco-checks-selftest:
 # Sign-off of the ECO
 #------------------------------------------------------------------------------
 eco-signoff: $(ECO_GDS)
-	signoff run signoff/$(TOP)_eco.toml --out build/signoff-eco
+	signoff run signoff/$(TOP)_eco.toml --out build/signoff/$(TOP)_eco
 	$(MAKE) --no-print-directory eco-checks eco-equiv

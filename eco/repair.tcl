@@ -17,22 +17,67 @@ proc sta_name {name} {
     string map {[ \\[ ] \\]} $name
 }
 
-# Setup is aimed 30 ps past 0 and hold 60 ps, for the difference between
-# these wires and sign-off's extraction: a trial ECO read +34 ps of hold in
-# shift at the fast corner where sign-off read -12 ps
+# Aims past 0 in the judges' timing, one mode at one corner on the
+# extracted wires of the round before (eco/judge.tcl). On the ECO of the
+# 7.08% trial, sign-off read setup 8 ps and hold 9 to 14 ps below these
+# judges, so setup is aimed 30 ps past 0 and hold 50 ps.
 set setup_target 0.03
-set hold_target  0.06
+set hold_target  $::env(JUDGE_HOLD_TARGET)
 
-proc worst_slacks {} {
-    set setup 0.0
-    set hold  0.0
-    foreach scene {func_slow shift_slow} {
-        set setup [expr {min($setup, [worst_slack -max -scene $scene])}]
+proc worst_setup {} {
+    expr {min([worst_slack -max -scene func_slow], [worst_slack -max -scene shift_slow])}
+}
+
+#------------------------------------------------------------------------------
+# Judges' timing
+#------------------------------------------------------------------------------
+# Each judge's file must be complete. Setup is taken at the slow corner,
+# hold at both; a chain or an endpoint gets the most buffers that any judge
+# needed.
+set setup_judged 1e9
+set hold_judged  1e9
+set chain_count  {}
+set hold_count   {}
+foreach mode {func shift} {
+    foreach corner {slow fast} {
+        set path $results/judge/${input}_${mode}_${corner}.tsv
+        if {![file exists $path]} {
+            error "eco: $path is missing"
+        }
+        set handle [open $path]
+        set lines [split [string trim [read $handle]] "\n"]
+        close $handle
+        if {[lindex $lines end] ne "end"} {
+            error "eco: $path has no end line"
+        }
+        foreach line [lrange $lines 0 end-1] {
+            set fields [split $line "\t"]
+            lassign $fields kind name slack count
+            switch -- $kind {
+                worst {
+                    if {$name eq "hold"} {
+                        set hold_judged [expr {min($hold_judged, $slack)}]
+                    } elseif {$corner eq "slow"} {
+                        set setup_judged [expr {min($setup_judged, $slack)}]
+                    }
+                }
+                chain {
+                    if {![dict exists $chain_count $name] || [dict get $chain_count $name] < $count} {
+                        dict set chain_count $name $count
+                    }
+                }
+                hold {
+                    if {![dict exists $hold_count $name] || [dict get $hold_count $name] < $count} {
+                        dict set hold_count $name $count
+                    }
+                }
+                setup {}
+                default {
+                    error "eco: $path: unknown line '$line'"
+                }
+            }
+        }
     }
-    foreach scene {func_fast shift_fast func_slow shift_slow} {
-        set hold [expr {min($hold, [worst_slack -min -scene $scene])}]
-    }
-    list $setup $hold
 }
 
 #------------------------------------------------------------------------------
@@ -41,19 +86,19 @@ proc worst_slacks {} {
 set stage $input
 source flow/report.tcl
 
-lassign [worst_slacks] setup_worst hold_worst
 sta::with_output_to_variable limits {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 set electrical [regexp -all -line {\(VIOLATED\)} $limits]
-puts [format "eco: %.3f ns setup, %.3f ns hold, %d slew, capacitance and fanout violations" \
-    $setup_worst $hold_worst $electrical]
+puts [format "eco: judged %.3f ns setup and %.3f ns hold; this session reads %.3f ns setup; %d slew, capacitance and fanout violations" \
+    $setup_judged $hold_judged [worst_setup] $electrical]
+puts "eco: [dict size $chain_count] chains and [dict size $hold_count] endpoints below hold $hold_target ns"
 
-if {$setup_worst >= $setup_target && $hold_worst >= $hold_target && $electrical == 0} {
+if {$setup_judged >= $setup_target && $hold_judged >= $hold_target && $electrical == 0} {
     puts "eco: nothing to repair"
     write_db  $results/$::env(REPAIR_OUTPUT).odb
     write_def $results/$::env(REPAIR_OUTPUT).def
-    return
+    exit
 }
 
 # Fill cells leave room for new and resized cells, every other cell is
@@ -73,34 +118,41 @@ global_route -start_incremental
 #------------------------------------------------------------------------------
 # Hold chains
 #------------------------------------------------------------------------------
-# Each former delay gate is now a buffer. Where its loads miss hold by the
-# margin in some mode and corner, buffers of the same kind are chained
-# behind it one at a time, at most 12.
-set delay_gates [read_kit_list $results/eco_delay_gates.txt]
+# Each former delay gate is now a buffer. Behind each whose loads missed
+# hold in some mode and corner, the judges chained buffers of the same kind
+# until they met the aim; the most that any judge needed are added here.
 set chained 0
-foreach name $delay_gates {
+dict for {name count} $chain_count {
     set output [[[$block findInst $name] findITerm X] getNet]
-    set pin [get_pins -of_objects [get_cells [sta_name $name]] -filter "direction == output"]
-    set count 0
-    while {[get_property $pin slack_min] < $hold_target && $count < 12} {
+    for {set i 0} {$i < $count} {incr i} {
         insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [sta_name [$output getName]]] \
             -buffer_name ${name}_chain -net_name ${name}_chain_net
-        incr count
         incr chained
     }
 }
-puts "eco: $chained chain buffers behind [llength $delay_gates] former delay gates"
+puts "eco: $chained chain buffers behind [dict size $chain_count] former delay gates"
 
 #------------------------------------------------------------------------------
 # Late AND-OR-inverts
 #------------------------------------------------------------------------------
 # The replacement of sg13g2_a22oi_1 has three p-channel devices in series
-# and is the slowest gate on most late paths. Where its output is late, it
-# becomes an sg13g2_a21oi_1 under the same name, fed by its later pair of
-# inputs, and an sg13g2_and2_1 that forms the other pair for B1. The cell
-# loses its tie input, and an ECO tie cell left without loads goes.
+# and is the slowest gate on most late paths. Its B1 input is the fastest
+# of the four pair inputs in the slow Liberty (about 20 to 40 ps on the
+# rise), where the banned cell's fastest was B2. First, free of any cell
+# change, the inputs of a late replacement are ordered by arrival: the
+# latest on B1, its partner on B2, the later of the other pair on A1. The
+# order stays only where the cell's worst path gains. Then, on each late
+# path, the slowest replacements are split one at a time until the path
+# meets the aim: such a cell becomes an sg13g2_a21oi_1 under the same
+# name, fed by its later pair, and an sg13g2_and2_1 that forms the other
+# pair for B1. It loses its tie input, and an ECO tie cell left without
+# loads goes.
 proc pin_slack {inst pin} {
     get_property [get_pins [sta_name [$inst getName]]/$pin] slack_max
+}
+
+proc output_slack {inst} {
+    pin_slack $inst Y
 }
 
 # Input pins of a late cell: the later pair first, its later input first
@@ -116,7 +168,55 @@ proc input_order {inst} {
     if {$slack([lindex $late 1]) < $slack([lindex $late 0])} {
         set late [lreverse $late]
     }
+    if {$slack([lindex $early 1]) < $slack([lindex $early 0])} {
+        set early [lreverse $early]
+    }
     list {*}$late {*}$early
+}
+
+# An sg13g2_a221oi_1 whose C1 is on a tie cell
+set tie_master [[ord::get_db] findMaster sg13g2_tielo]
+proc tied_replacement {inst} {
+    if {[[$inst getMaster] getName] ne "sg13g2_a221oi_1"} {
+        return 0
+    }
+    set net [[$inst findITerm C1] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getMaster] eq $::tie_master} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The latest input on B1, its partner on B2, the later of the other pair
+# on A1; taken back unless the cell's worst path gains 1 ps
+proc order_inputs {inst} {
+    set before [output_slack $inst]
+    set pins   {A1 A2 B1 B2}
+    set iterms [lmap pin $pins {$inst findITerm $pin}]
+    set nets   [lmap iterm $iterms {$iterm getNet}]
+    lassign [input_order $inst] late_first late_second early_first early_second
+    set wanted [dict create B1 $late_first B2 $late_second A1 $early_first A2 $early_second]
+    set order  [lmap pin $pins {lsearch $pins [dict get $wanted $pin]}]
+    if {$order eq {0 1 2 3}} {
+        return 0
+    }
+    foreach try [list $order {0 1 2 3}] {
+        foreach iterm $iterms {
+            $iterm disconnect
+        }
+        foreach iterm $iterms index $try {
+            $iterm connect [lindex $nets $index]
+        }
+        if {$try eq $order && [output_slack $inst] > $before + 0.001} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc split_aoi {inst order index} {
@@ -154,61 +254,85 @@ proc split_aoi {inst order index} {
     [$pair findITerm X]  connect $pair_net
 }
 
-# Only the replacements are split: an sg13g2_a221oi_1 whose C1 is on a tie
-# cell. Every choice is made on the timing before the first split.
-set tie_master [[ord::get_db] findMaster sg13g2_tielo]
-set late_aoi {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_a221oi_1"} continue
-    set tie_net [[$inst findITerm C1] getNet]
-    if {$tie_net eq "NULL"} continue
-    set tied 0
-    foreach iterm [$tie_net getITerms] {
-        if {[[$iterm getInst] getMaster] eq $tie_master} {
-            set tied 1
+# Tied replacements on a path, slowest stage first
+proc path_aois {path} {
+    set block [ord::get_db_block]
+    set stages {}
+    set previous ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && ![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {[tied_replacement $inst]} {
+                lappend stages [list [expr {$arrival - $previous}] [$inst getName]]
+            }
         }
+        set previous $arrival
     }
-    if {$tied && [pin_slack $inst Y] < $setup_target} {
-        lappend late_aoi [list $inst [input_order $inst]]
+    lmap stage [lsort -real -decreasing -index 0 $stages] {lindex $stage 1}
+}
+
+proc late_endpoints {target} {
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay max -scenes {func_slow shift_slow} -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $target] {
+        lappend endpoints [get_property $path endpoint]
+    }
+    return $endpoints
+}
+
+# Free reorder of every tied replacement whose worst path is late
+set reordered 0
+foreach inst [$block getInsts] {
+    if {[tied_replacement $inst] && [output_slack $inst] < $setup_target} {
+        incr reordered [order_inputs $inst]
     }
 }
+puts [format "eco: inputs of %d late AND-OR-inverts reordered, setup %.3f ns" $reordered [worst_setup]]
+
+# Splits, path by path, worst first. Each path is found again after each
+# split, since a split cell is made anew. The gain of each split on its
+# endpoint is logged.
 set index 0
 while {[$block findInst eco_split_$index] ne "NULL"} {
     incr index
 }
-foreach item $late_aoi {
-    split_aoi {*}$item $index
-    incr index
-}
-puts "eco: [llength $late_aoi] late AND-OR-inverts split"
-
-#------------------------------------------------------------------------------
-# Repair of what is left
-#------------------------------------------------------------------------------
-# Hold repair with both corners in one session times the early SRAM clock
-# wrongly and pads SRAM inputs that meet hold at each corner alone, so the
-# nets into the SRAMs are held out of it.
-lassign [worst_slacks] setup_left hold_left
-if {$electrical > 0} {
-    repair_design
-}
-if {$setup_left < $setup_target} {
-    repair_timing -setup -setup_margin $setup_target -max_passes 4 -skip_pin_swap -skip_last_gasp
-}
-if {$hold_left < $hold_target} {
-    set sram_inputs {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend sram_inputs [sta_name [[$iterm getNet] getName]]
-            }
+set splits 0
+set gains {}
+for {set pass 0} {$pass < 4} {incr pass} {
+    set endpoints [late_endpoints $setup_target]
+    set split_before $splits
+    foreach endpoint $endpoints {
+        for {set step 0} {$step < 12} {incr step} {
+            set slack [get_property $endpoint slack_max]
+            if {$slack >= $setup_target} break
+            set path [lindex [find_timing_paths -path_delay max -scenes {func_slow shift_slow} -to $endpoint] 0]
+            set aois [path_aois $path]
+            if {![llength $aois]} break
+            set inst [$block findInst [lindex $aois 0]]
+            split_aoi $inst [input_order $inst] $index
+            incr index
+            incr splits
+            lappend gains [expr {[get_property $endpoint slack_max] - $slack}]
         }
     }
-    set sram_nets [get_nets [lsort -unique $sram_inputs]]
-    set_dont_touch $sram_nets
-    repair_timing -hold -hold_margin $hold_target
-    unset_dont_touch $sram_nets
+    if {$splits == $split_before} break
+}
+if {[llength $gains]} {
+    set sorted [lsort -real $gains]
+    set small [llength [lsearch -all -exact -real -inline -not [lmap gain $sorted {expr {$gain < 0.001}}] 0]]
+    puts [format "eco: %d AND-OR-inverts split on late paths, gain on the endpoint min %.3f median %.3f max %.3f ns, %d under 1 ps, setup %.3f ns" \
+        $splits [lindex $sorted 0] [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted end] $small [worst_setup]]
+} else {
+    puts "eco: 0 AND-OR-inverts split on late paths"
+}
+
+#------------------------------------------------------------------------------
+# Slew, capacitance and fanout
+#------------------------------------------------------------------------------
+if {$electrical > 0} {
+    repair_design
 }
 
 #------------------------------------------------------------------------------
@@ -217,13 +341,13 @@ if {$hold_left < $hold_target} {
 # The layout tool's setup repair checks its work at the end on estimated
 # wires, finds the gated-clock paths far worse there than extracted, and
 # takes every step back. The last late paths are mended here instead. On
-# each, the slowest stages are tried in turn: the other pair of inputs on
-# a split cell, the next drive of the cell where the kit has one, or else a
-# buffer behind a stage whose output slew is over 0.15 ns. A change stays only where its endpoint gains and the
-# worst slack does not drop; a buffer must gain 10 ps, because its new
-# input net has no extracted wire yet. These paths are aimed at 0.1 ns,
-# since moved and new cells are timed on old or no wires, and extraction
-# took up to 40 ps back from a nearer aim.
+# each, the slowest stages are tried in turn with the other input pair of
+# a split cell, the next drive of the cell where the kit has one, or else
+# a buffer behind a stage whose output slew is over 0.15 ns. A change stays
+# only where its endpoint gains and the worst slack does not drop. A buffer
+# must gain 10 ps, because its new input net has no extracted wire yet.
+# These paths are aimed at 0.1 ns, since moved and new cells are timed on
+# old or no wires, and extraction took up to 40 ps back from a nearer aim.
 set late_target 0.1
 set drives {}
 foreach lib [[ord::get_db] getLibs] {
@@ -350,9 +474,52 @@ for {set pass 0} {$pass < 10} {incr pass} {
     }
     if {!$gained} break
 }
-lassign [worst_slacks] setup_left hold_left
 puts [format "eco: %d pairs swapped, %d cells resized and %d buffers added on late paths, setup %.3f ns" \
-    $swapped $resized $buffered $setup_left]
+    $swapped $resized $buffered [worst_setup]]
+
+#------------------------------------------------------------------------------
+# Hold at endpoints
+#------------------------------------------------------------------------------
+# The layout tool's hold repair, with both corners in one session, times
+# the early SRAM clock and the fast corner's port budgets with the slow
+# corner's clock arrival and pads paths that meet hold at each corner alone
+# (1,677 buffers in release 1.0). An endpoint that a judge found below the
+# aim gets the buffers ahead of it that the judge needed. They are taken
+# out again where the endpoint's setup would fall below the aim.
+proc take_back_buffer {endpoint} {
+    set block  [ord::get_db_block]
+    set iterm  [$block findITerm [get_full_name $endpoint]]
+    set net    [$iterm getNet]
+    set buffer [[$net getFirstOutput] getInst]
+    set input  [[$buffer findITerm A] getNet]
+    $iterm disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    $iterm connect $input
+}
+
+set padded 0
+set refused {}
+dict for {name count} $hold_count {
+    set endpoint [get_pins [sta_name $name]]
+    set before [get_property $endpoint slack_max]
+    for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $endpoint -buffer_name eco_hold -net_name eco_hold_net
+    }
+    if {[get_property $endpoint slack_max] < min($setup_target, $before)} {
+        for {set i 0} {$i < $count} {incr i} {
+            take_back_buffer $endpoint
+        }
+        lappend refused $name
+        continue
+    }
+    incr padded $count
+}
+puts [format "eco: %d buffers ahead of %d endpoints below hold, %d refused for setup, setup %.3f ns" \
+    $padded [expr {[dict size $hold_count] - [llength $refused]}] [llength $refused] [worst_setup]]
+foreach name $refused {
+    puts "eco: hold left at $name"
+}
 
 #------------------------------------------------------------------------------
 # Placement and routing of what changed
