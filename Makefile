@@ -276,7 +276,7 @@ target-checks-selftest:
 UNIT       := build/unit
 UNIT_BENCH := alu branch_compare shift_alu muldiv mac_unit lsu async_fifo reset_control host_link core
 
-.PHONY: model-test unit ci ci-parts ci-bench ci-early ci-checks record release signoff signoff-frozen signoff-eco-build signoff-eco signoff-checks scan-sim-final target-checks-final $(UNIT_BENCH:%=unit-%)
+.PHONY: model-test unit ci ci-parts ci-bench ci-early ci-checks record release worst-paths signoff signoff-frozen signoff-eco-build signoff-eco signoff-checks scan-sim-final target-checks-final $(UNIT_BENCH:%=unit-%)
 
 # The reference model against typed-in answers, and the committed cases
 # against a fresh build of them
@@ -376,6 +376,18 @@ signoff-eco-build: $(FLOW)/10_final.odb
 
 signoff-eco:
 	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_OPTIONS) --out build/signoff/$(TOP)_eco
+
+# Excerpts of the worst setup paths in func at the slow corner and the worst
+# hold paths at the fast corner, from the whole sign-off runs of both
+# designs (runs/worst_paths_*.txt are copies)
+WORST_PATHS = python3 scripts/worst_paths.py --setup func/slow_1p08V_125C \
+    --hold func/fast_1p32V_m40C shift/fast_1p32V_m40C
+
+worst-paths:
+	$(WORST_PATHS) --run build/signoff/$(TOP) --label "$(TOP), sign-off run build/signoff/$(TOP)" \
+	    > build/signoff/worst_paths_$(TOP).txt
+	$(WORST_PATHS) --run build/signoff/$(TOP)_eco --label "$(TOP)_eco, sign-off run build/signoff/$(TOP)_eco" \
+	    > build/signoff/worst_paths_$(TOP)_eco.txt
 
 # The release bars for both designs, on a build that has passed
 release: views
