@@ -276,7 +276,7 @@ target-checks-selftest:
 UNIT       := build/unit
 UNIT_BENCH := alu branch_compare shift_alu muldiv mac_unit lsu async_fifo reset_control host_link core
 
-.PHONY: model-test unit ci ci-parts ci-bench ci-early ci-checks record release worst-paths signoff signoff-frozen signoff-eco-build signoff-eco signoff-checks scan-sim-final target-checks-final $(UNIT_BENCH:%=unit-%)
+.PHONY: model-test unit ci ci-parts ci-bench ci-early ci-checks record release worst-paths density-tables signoff signoff-frozen signoff-eco-build signoff-eco signoff-checks scan-sim-final target-checks-final $(UNIT_BENCH:%=unit-%)
 
 # The reference model against typed-in answers, and the committed cases
 # against a fresh build of them
@@ -388,6 +388,14 @@ worst-paths:
 	    > build/signoff/worst_paths_$(TOP).txt
 	$(WORST_PATHS) --run build/signoff/$(TOP)_eco --label "$(TOP)_eco, sign-off run build/signoff/$(TOP)_eco" \
 	    > build/signoff/worst_paths_$(TOP)_eco.txt
+
+# Tables of the kit's density rules from the runs of DRC with the density
+# variants (runs/density.rst gives the runs; runs/density_*.txt are copies)
+density-tables:
+	python3 scripts/density_table.py --run build/signoff/density_$(TOP) \
+	    --label "$(TOP), run build/signoff/density_$(TOP)" > build/signoff/density_$(TOP).txt
+	python3 scripts/density_table.py --run build/signoff/density_$(TOP)_eco \
+	    --label "$(TOP)_eco, run build/signoff/density_$(TOP)_eco" > build/signoff/density_$(TOP)_eco.txt
 
 # The release bars for both designs, on a build that has passed
 release: views
