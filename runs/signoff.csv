@@ -19,17 +19,17 @@ onagadori_dsp,wire_length_um,6.05991e+06
 onagadori_dsp_eco,bench_cycles,30369
 onagadori_dsp_eco,bench_fir_macs_per_cycle,3.9948
 onagadori_dsp_eco,bench_mac_lanes,2
-onagadori_dsp_eco,cell_area_um2,1.71046e+06
+onagadori_dsp_eco,cell_area_um2,1.68955e+06
 onagadori_dsp_eco,core_area_um2,3.57958e+06
 onagadori_dsp_eco,die_area_um2,3.66445e+06
 onagadori_dsp_eco,excepted_endpoints,178
 onagadori_dsp_eco,exceptions,9
-onagadori_dsp_eco,hold_slack_ns,0.077217
+onagadori_dsp_eco,hold_slack_ns,0.038987
 onagadori_dsp_eco,mac_efficiency,0.9987
 onagadori_dsp_eco,max_delays_ns,8
 onagadori_dsp_eco,period_ns,8
-onagadori_dsp_eco,power_mw,41.2016
-onagadori_dsp_eco,setup_slack_ns,0.02927
+onagadori_dsp_eco,power_mw,41.0954
+onagadori_dsp_eco,setup_slack_ns,0.02554
 onagadori_dsp_eco,synth_cells,94732
 onagadori_dsp_eco,timed_endpoints,68180
-onagadori_dsp_eco,wire_length_um,6.33824e+06
+onagadori_dsp_eco,wire_length_um,6.31466e+06
