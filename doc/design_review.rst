@@ -112,9 +112,12 @@ FR-3   low      The planned arrangement fits from 1.53 mm2 of  Number corrected;
 
 The status of each row is given below, from the testbench runs, the unit
 benches, the ``make signoff`` run from a clean checkout of commit
-``0019ddf`` (``runs/clean_signoff.txt``) and the run of release 1.0, ``make
+``0019ddf`` (``runs/clean_signoff.txt``), the run of release 1.0, ``make
 signoff SIGNOFF_OPTIONS=--release`` from a clean checkout of commit
-``346a1c4`` (``runs/release_signoff.txt``), which rebuilt the same layouts.
+``346a1c4`` (``runs/release_signoff.txt``), which rebuilt the same layouts,
+and the runs of release 1.1 from a clean checkout of commit ``f9c11b6``
+(``runs/release11_signoff.txt``), which rebuilt the same frozen layout and
+the ECO with its new repair.
 
 ============ =========== ================================================================================
 ID           Status      Evidence
@@ -129,9 +132,9 @@ DR-06        passes      test=conflicts; tb_dsp_lsu directed DR-06 cases
 DR-07        passes      tb_dsp_reset_control sweep; test=core_reset (25 resets) and test=host_reset
                          (16); sign-off crossings 10 of 10
 DR-08        passes      test=core_reset, test=host_reset, tb_dsp_host_link
-DR-09        passes      ECO of the release run: no banned cell, 9.61% of the other cells changed, SRAMs
-                         in place; whole ECO sign-off SIGNOFF PASS with the release bars, 31 checks
-                         (runs/eco.rst, runs/release_signoff.txt)
+DR-09        passes      ECO of the release 1.1 run: no banned cell, 4.37% of the other cells changed,
+                         SRAMs in place; whole ECO sign-off SIGNOFF PASS with --record, 30 checks (runs/eco.rst, section 7,
+                         runs/release11_signoff.txt); release 1.0's ECO passed with 9.61%
 DR-10        passes      sign-off constrained and slack in shift: no unconstrained endpoint, shift setup
                          +17.2 ns
 DR-11        passes      sign-off grid 7 of 7 and IR drop 0.081% (via stacks two cuts across)

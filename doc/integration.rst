@@ -33,7 +33,8 @@ after the cell.
 ============================== ================================================================
 File                           Contents
 ============================== ================================================================
-``onagadori_dsp.gds``          routed layout with the ten SRAMs, cells and fill
+``onagadori_dsp.gds``          routed layout with the ten SRAMs and the cells, fill cells included;
+                               no metal, active or poly fill (section 8)
 ``onagadori_dsp.lef``          abstract: outline, pins, supply straps, obstructions, antenna data
 ``onagadori_dsp.v``            netlist without fill and tie cells, constants in place of ties
 ``onagadori_dsp_physical.v``   netlist of every instance, fill and ties included, with supplies
@@ -236,12 +237,14 @@ Left to the chip at the straps    2.919%       the limit less the block's drop
 
 The chip's grid must hold its own drop, measured at the block's TopMetal1
 straps, within 2.919% of each rail. The same run drew 40.4 mW in the filter
-workload, which is about 34 mA at 1.2 V. The ECO build drops 0.085% and draws 41.2 mW
-in the same workload (its sign-off run without DRC, same clean-checkout
-run). The run of release 1.0, from a clean checkout of commit ``346a1c4``,
-rebuilt both layouts, netlists and views byte for byte (the GDS files but
-their time stamps) and gave the same figures in whole sign-off runs of both
-designs (``runs/release_signoff.txt``).
+workload, which is about 34 mA at 1.2 V. The run of release 1.0, from a
+clean checkout of commit ``346a1c4``, rebuilt both layouts, netlists and
+views byte for byte (the GDS files but their time stamps) and gave the
+same figures in whole sign-off runs of both designs
+(``runs/release_signoff.txt``). The runs of release 1.1 rebuilt the frozen
+design's layout, netlists and views byte for byte again; its ECO, with a
+new repair, drops 0.083% and draws 41.1 mW in the same workload
+(``runs/release11_signoff.txt``).
 
 7 ECO build
 ===========
@@ -268,7 +271,10 @@ LEF, pins, supply   unchanged: the same outline, pins, straps and obstructions
 The ECO's views describe the block on the updated kit, so the chip that
 takes them must be timed and extracted with that kit too. The ECO's clock
 latency is given below in ns, with the columns of section 4.1, from
-``make views-eco`` in the same clean-checkout run.
+``make views-eco`` in the clean-checkout run of commit ``0019ddf``; the
+views of release 1.1 give the same figures to 0.01 ns (their latency
+reports differ by 2 ps at most, and their constraints name the same
+reference pins).
 
 ====== ============ ============ ============ ============ ============ ============
 Corner ``clk``      ``clk``      ``clk``      ``host_clk`` ``host_clk`` ``host_clk``
@@ -281,3 +287,71 @@ fast   0.37         0.70         0.68         0.25         0.29         0.30
 
 The pin tables, supply pins and obstructions of the two abstracts were
 compared and are equal, and the ECO's plain netlist holds no banned cell.
+
+8 Fill and density
+==================
+
+The GDS of both designs holds the kit's fill cells in the rows but no metal,
+active or poly fill. Chip integration fills the block. The kit's density
+rules were run once on each design's GDS as it is handed off, with
+sign-off's DRC and the density rules switched on
+(``signoff/onagadori_dsp_density.toml`` and
+``signoff/onagadori_dsp_eco_density.toml``, ``--only drc``, each with its
+own output folder; the kit's extra rules were left out). The main rules
+passed in both runs, and no rule was broken by too much material: every
+miss is a minimum density. The global densities of the two runs are given
+below, in percent of the die.
+
+============ ============ ============ ============ ==============================
+Layer        Frozen       ECO          Rule         Result
+============ ============ ============ ============ ==============================
+Activ        33.48        34.41        35 to 55     below minimum (AFil.g)
+GatPoly      19.07        18.49        15 or more   pass
+Metal1       30.38        31.53        35 to 60     below minimum (M1.j)
+Metal2       16.85        17.50        35 to 60     below minimum (M2.j)
+Metal3       20.99        21.74        35 to 60     below minimum (M3.j)
+Metal4       20.67        20.87        35 to 60     below minimum (M4.j)
+Metal5       11.91        11.85        35 to 60     below minimum (M5.j)
+TopMetal1    25.23        24.58        25 to 70     frozen: pass, 0.23 points
+                                                    above the minimum; ECO:
+                                                    below minimum (TM1.c)
+TopMetal2    0.00         0.00         25 to 70     below minimum (TM2.c); the
+                                                    chip's layer
+============ ============ ============ ============ ==============================
+
+The rules on windows of 800 x 800 um (25% at least in each) miss on
+Metal2, Metal3 and Metal5 in all 18 windows that the deck lays over the die
+and on Metal4 in 16 of them (M2Fil.h to M5Fil.h), in both designs; Metal1
+and Activ meet their window rules. ``runs/density.rst`` gives every rule,
+the runs and the coverage of the windows.
+
+Chip integration therefore fills the block with the kit's fill rules:
+Activ with GatPoly, Metal1 to Metal5 and TopMetal1 over the block's free
+area, to at least each layer's global minimum and 25% in every window.
+TopMetal1 misses by 0.42 points in the ECO and stands 0.23 points above
+its minimum in the frozen design. TopMetal2 is the chip's. The block
+forbids fill in the places below.
+
+====================================== =============================================== ================
+Place                                  Extent, um from the die's lower left corner      Layers
+====================================== =============================================== ================
+Data SRAMs ``u_dm_x0`` to ``u_dm_x2``  x 10.08 to 201.42; y 178.30 to 594.94,           Activ to
+                                       634.94 to 1,051.58 and 1,091.58 to 1,508.22      TopMetal1
+Data SRAMs ``u_dm_y0`` to ``u_dm_y2``  x 2,210.10 to 2,401.44; the same three ranges   Activ to
+                                       of y                                             TopMetal1
+Data SRAMs ``u_dm_x3``, ``u_dm_y3``    y 11.34 to 202.68; x 301.42 to 718.06 and        Activ to
+                                       1,693.46 to 2,110.10                             TopMetal1
+Program SRAMs ``u_pm0``, ``u_pm1``     y 1,316.88 to 1,508.22; x 401.28 to 1,185.76     Activ to
+                                       and 1,225.76 to 2,010.24                         TopMetal1
+Pin window                             x 742 to 1,670, y 0 to 5                         Metal2 to
+                                                                                        Metal4
+====================================== =============================================== ================
+
+The SRAMs are the kit's layouts, and their timing views hold for them as
+drawn, so nothing is added inside their outlines. The pin window keeps
+the chip's wires free to reach the 234 signal pins (section 3.1). The
+block's timing views and parasitics are of the layout without fill:
+metal fill beside the block's wires adds capacitance that they do not
+hold, so the chip's timing after fill must extract the block with its
+fill. The block's worst setup slack at the slow corner is +0.109 ns in
+the frozen design and +0.026 ns in the ECO of release 1.1.

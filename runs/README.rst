@@ -11,7 +11,7 @@ built from, and has a record in this folder. Slacks are in ns at the slow
 corner in ``func`` (hold at the fast corner), and the area is the
 standard-cell area. From the first layout on, slacks are sign-off's, and
 the overflow is the global router's count of tracks over its adjusted
-capacity. The two layouts of commit ``9431ff0`` were built with the layout
+capacity. A release is named by its commit. The two layouts of commit ``9431ff0`` were built with the layout
 stages of their record, before these were committed. The layout of commit
 ``23a3212`` was built from its files before they were committed; CI and the
 clean-checkout run of later commits rebuilt the same design.
@@ -36,4 +36,11 @@ bd0a8ea    2         CI, routed          +0.146  0         +0.033  2         0  
                      sign-off, release
 346a1c4    2 (ECO)   release 1.0: ECO,   +0.029  0         +0.077  --        0     1.71         ``release_signoff.txt``,
                      sign-off, release                                                          ``eco.rst``
+f9c11b6    2         release 1.1: clean  +0.109  0         +0.026  2         0     1.55         ``release11_signoff.txt``,
+                     checkout, GDS,                                                             ``worst_paths.rst``,
+                     sign-off, record,                                                          ``density.rst``
+                     release
+f9c11b6    2 (ECO)   release 1.1: ECO,   +0.026  0         +0.039  --        0     1.69         ``release11_signoff.txt``,
+                     sign-off, record,                                                          ``eco.rst`` (section 7),
+                     release                                                                    ``worst_paths.rst``
 ========== ========= =================== ======= ========= ======= ========= ===== ============ =============================

@@ -6,6 +6,10 @@
 Run Record: Kit-Update ECO
 ==========================================
 
+Sections 1 to 5 record the ECO of release 1.0, and section 6 a trial of
+its repair that was not landed. Section 7 records the repair of release
+1.1, which replaces the repair of section 4, and its results.
+
 1 Run
 =====
 
@@ -205,8 +209,8 @@ of 3 items and 0 violations with every deck, in 6,123 s; the excerpt ends
 ``--record`` run of commit ``0019ddf`` with 0 violations. Density was not
 checked in either run (sign-off's note).
 
-6 A repair without the tool's hold repair
-=========================================
+6 A repair without the tool's hold repair (trial, not landed)
+=============================================================
 
 A variant of ``eco/repair.tcl`` was tried on a copy of the same frozen
 design (4 threads) and not landed, because the clean-checkout run had
@@ -222,3 +226,226 @@ placement, macros, grid, antenna, routing and frozen checks passed on it
 (setup +0.036 ns, hold +0.047 ns in ``shift`` at the fast corner). DRC,
 LVS and the simulations were not run on it. It would leave more room under
 the limit of 10% and is the first change to make to the ECO.
+
+7 Release 1.1: the repair at its causes
+=======================================
+
+7.1 Causes and changes
+----------------------
+
+Section 6 names the causes of the 1,677 hold buffers and of the steps
+taken back in release 1.0's repair: the layout tool's setup repair judges
+its work on estimated wires, and its hold repair, with both corners loaded
+in one session, padded paths that meet hold at each corner alone (there
+the fast corner's port budgets and SRAM clock took the slow corner's clock
+arrival). The repair of release 1.1 (``eco/repair.tcl``, ``eco/judge.tcl``)
+works at those causes. Each round is judged on the extracted wires of the
+round before, each mode at each corner in a session of its own.
+
+- Judges. Four sessions time each round's input, one for each of ``func``
+  and ``shift`` at the slow and the fast corner, each with only that
+  corner's views and wires and only that mode's constraints. Each writes
+  the late endpoints, and for every former delay gate and every endpoint
+  below the hold aim the buffers that it needed, added one at a time in
+  that session, to meet the aim. The repair session adds for each chain
+  and endpoint the most that any judge needed. Hold is aimed at 50 ps:
+  on the ECO of the 7.08% trial, sign-off read setup 8 ps and hold 9 to
+  14 ps below the judges. From ``host_clk`` to ``clk`` in ``shift`` the
+  judges add 80 ps of hold uncertainty (section 7.4).
+- No tool repair of setup or hold. The layout tool repairs only slew,
+  capacitance and fanout, and only where a round has a violation (none
+  had). An endpoint's hold buffers are taken back if its setup would fall
+  below the aim (none was).
+- Free input order. In the slow Liberty, B1 is the fastest of the four
+  pair inputs of ``sg13g2_a221oi_1`` (rise 0.52 ns at 23 fF and 0.17 ns
+  input slew, against 0.54 for A1 and B2 and 0.56 for A2, in the first
+  table of each arc), where B2 was the fastest of the banned
+  ``sg13g2_a22oi_1``; the swap kept the pins by name. The inputs of each
+  late replacement are ordered by arrival, the latest on B1 and its
+  partner on B2, and the order stays only where the cell's worst path
+  gains. This changes no cell, since the replacement is a banned cell's.
+- Splits path by path. On each late path, worst first, the slowest tied
+  replacement is split (into ``sg13g2_a21oi_1`` and ``sg13g2_and2_1`` as
+  in section 4) and the path is found again, until it meets the aim; in
+  release 1.0 every replacement with a late output was split.
+- The last late paths are mended by the loop of section 4 (next drive,
+  buffer behind a slow stage, pair swap of a split cell), unchanged.
+
+In every round of the run, the repair session, which loads both corners,
+read setup within 1 ps of the slow-corner judges (-0.812, -0.027, +0.020
+against +0.021, and +0.033 ns), so the setup work stays in that session.
+
+7.2 Rounds
+----------
+
+The rounds of the release 1.1 run (``eco:`` and ``judge:`` lines of its
+stage logs) gave the changes below. Setup is the judges' worst at the
+slow corner and hold their worst at any corner, both before the round.
+
+========= ============= ============= ====================================================
+Round     Setup (ns)    Hold (ns)     Changes
+========= ============= ============= ====================================================
+1         -0.812        -0.437        128 chain buffers behind 35 former delay gates;
+                                      inputs of 1,597 late replacements reordered (setup
+                                      to -0.720 ns); 198 splits; 30 resized and 44
+                                      buffers on late paths; 3 hold buffers at 3
+                                      endpoints
+2         -0.027        +0.055        10 splits; 30 resized and 14 buffers on late paths
+3         +0.021        +0.055        2 splits; 5 resized and 2 buffers on late paths
+4         +0.033        +0.055        nothing to repair
+========= ============= ============= ====================================================
+
+The hold of round 1 is that of the loads of the former delay gates, now
+buffers; the judges counted 3 other endpoints below the aim. A resized
+cell may be resized again in a later round and counts once below.
+
+7.3 The classes, read
+---------------------
+
+The table gives the changed cells by class, as ``make eco-checks`` counts
+them against the 64,244 other standard cells of the frozen design, in the
+run of release 1.0 and in the run of release 1.1.
+
+================================ ============== ==============
+Class                            Release 1.0    Release 1.1
+================================ ============== ==============
+added ``sg13g2_tielo``           2,313          2,359
+added ``sg13g2_and2``            2,079          210
+added ``sg13g2_buf``             1,757          191
+added ``sg13g2_antennanp``       1              1
+resized                          22             46
+moved, replaced, removed         0              0
+total                            6,172 (9.61%)  2,807 (4.37%)
+================================ ============== ==============
+
+- Tie cells. The 19,160 C1 inputs need a constant 0, and a tie cell may
+  drive 8 of them: the Liberty's ``default_max_fanout`` and the
+  constraints' ``set_max_fanout`` are 8, and sign-off checks fanout. The
+  kit has no other cell of the banned cell's function without a spare
+  input (``sg13g2_a221oi_1`` is its only other AND-OR-invert with two
+  pairs). Frozen tie cells within 25 um took 293 inputs, so the swap
+  needed (19,160 - 293) / 8 rounded up, 2,359 new tie cells, and made
+  that many.
+  A split frees its cell's tie input; in release 1.0 the 2,079 splits
+  emptied 46 tie cells, in release 1.1 the 210 splits emptied none. Ties
+  packed again after the splits would need 2,333, so the class could lose
+  26 more cells (0.04% of the other cells); this was not done, since it
+  routes about 200 tie nets again for that.
+- AND gates. Each is one split. With setup judged on extracted wires and
+  the inputs reordered first, 210 splits were needed where release 1.0
+  made 2,079. In round 1 a split gained its endpoint 16 ps at the median
+  and 0.644 ns at most; 21 gained under 1 ps when they were made, because
+  another path held the endpoint, and may not all be needed. Taking them
+  back was not tried.
+- Buffers. 131 are hold buffers (128 in chains behind 35 former delay
+  gates, 3 ahead of endpoints) where release 1.0 had 1,740 (63 in chains,
+  1,677 from the tool's hold repair); 60 are on late paths. Most of the
+  chain buffers serve the host FIFO words in ``shift`` (section 7.4).
+- Resized cells rose from 22 to 46, since the late-path loop now mends
+  what the tool's setup repair mended before.
+
+The ECO's standard-cell area and power fell with the cells; the figures
+are those of section 7.5.
+
+7.4 Three attempts
+------------------
+
+The ECO's share of changed cells was taken down in three steps, each on
+the same frozen design and swap stage.
+
+============================================ ========= =========================================
+Attempt                                      Changed   Result
+============================================ ========= =========================================
+Release 1.0: the tool's setup and hold       9.61%     SIGNOFF PASS (section 5)
+repair with margins
+Own hold loops in place of the tool's        7.08%     sign-off's timing and layout checks pass;
+repair, both corners in one session                    not landed (section 6)
+(section 6)
+Judges per mode and corner, free input       4.27%     hold -0.022 ns in ``shift`` at the fast
+order, splits path by path, 50 ps hold aim             corner on 5 host FIFO words
+The same with 80 ps more hold uncertainty    4.37%     release 1.1 (section 7.5)
+from ``host_clk`` to ``clk`` in ``shift``
+============================================ ========= =========================================
+
+In the third attempt sign-off read hold from ``host_rx_fifo`` storage
+words to ``u_host.u_engine.word_q`` in ``shift`` 72 to 79 ps below the
+judges (for example -0.022 ns against +0.052 ns on bit 28): its extraction
+gives the top of the ``clk`` tree more delay than the project's own, so
+its capture clock comes later, while the launching ``host_clk`` tree is
+short. Only paths between the two clocks see this, and only ``shift`` times
+them for hold. The judges of the final attempt time that hold with 80 ps
+more uncertainty, which read 1 to 8 ps below sign-off on the same five
+paths; it cost 67 more chain buffers.
+
+7.5 Results
+-----------
+
+The release 1.1 run (``runs/release11_signoff.txt``) built the ECO from
+the frozen database of the same run with ``make eco-gds views-eco`` on 8
+threads, ran its own checks and then its whole sign-off with
+``--record``; ``make release`` on that build then ran it with the release
+bars. ``make eco-checks`` found no banned cell, 2,807 of 64,244 other
+standard cells changed (4.37%, limit 10%) and 10 of 10 SRAMs in place;
+the ECO netlist was proved equal to the RTL, and the bad cases of
+``eco-checks-selftest`` (4) and ``eco-kit-selftest`` (3) each failed their
+check. The ECO's routed DEF equals that of the trial build on which the
+density rules were run (``runs/density.rst``) byte for byte. Sign-off's
+figures are given below against those of release 1.0.
+
+=================================== ===================== =====================
+Figure                              Release 1.0           Release 1.1
+=================================== ===================== =====================
+other cells changed                 6,172 (9.61%)         2,807 (4.37%)
+setup, ``func``, slow               +0.029 ns             +0.026 ns
+setup, ``shift``, slow              +17.463 ns            +17.466 ns
+hold, fast (both modes)             +0.077 ns             +0.039 ns
+hold, typical                       +0.169 ns             +0.096 ns
+hold, slow                          +0.315 ns             +0.187 ns
+port register skew                  0.122 ns              0.124 ns
+frozen ports, pins, pin order,      4 of 4                4 of 4
+outline
+LVS                                 11 of 11              11 of 11
+DRC, with the kit's extra rules     0 violations, DRC     0 violations, 862
+                                    alone (section 5)     rules, 5,977 s
+static IR drop                      0.085%                0.083%
+power, test=fir                     41.2 mW               41.1 mW
+standard-cell area                  1.71 mm2              1.69 mm2
+wire length                         6.34 m                6.31 m
+verdict with ``--record``           --, not run whole     SIGNOFF PASS, 30
+                                    (section 5)           passed
+verdict with the release bars       SIGNOFF PASS, 31      not ended at this
+                                    passed                commit
+=================================== ===================== =====================
+
+Release 1.0's figures are those of its run (``runs/release_signoff.txt``)
+and, for the hold at the slow and typical corners, of the earlier run of
+commit ``0019ddf``, which built the same ECO byte for byte
+(``runs/clean_signoff.txt``).
+
+7.6 Slacks that moved
+---------------------
+
+Against release 1.0, setup moved by 4 ps or less in every mode and corner.
+Hold moved by more than 20 ps in both modes at every corner, as below; in
+each case the worst path of release 1.1 is the audio input
+``aud_in1_data[13]`` into its capture register ``u_io.u_in1.data_q[13]``.
+
+====== ============================ ============================ ======================================
+Corner Release 1.0                  Release 1.1                  Reason
+====== ============================ ============================ ======================================
+fast   +0.077 ns, ``aud_in1_data``  +0.039 ns, ``aud_in1_data``  release 1.0's hold repair put a buffer
+       ``[0]`` to ``data_q[0]``     ``[13]`` to ``data_q[13]``   (``hold40082``) on this input; the
+                                                                 judges of release 1.1 read the path at
+                                                                 50 ps or more and add none
+slow   +0.315 ns, ``host_rx_data``  +0.187 ns, the same path     the same buffer; at the slow corner it
+       ``[30]`` to                                               held the audio inputs above the host
+       ``rx_data_q[30]``                                         input that was worst in release 1.0
+typ    +0.169 ns, ``aud_in1_data``  +0.096 ns, the same path     the same buffer
+       ``[0]`` to ``data_q[0]``
+====== ============================ ============================ ======================================
+
+The path is the input buffer alone, against the specification's 0 ns
+minimum input delay counted from the register nearest the mean clock
+arrival; its capture clock comes 71 ps after that register's at the fast
+corner. In the frozen design the same kind of path reads +0.026 ns
+(``runs/worst_paths.rst``).
