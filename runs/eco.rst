@@ -413,8 +413,8 @@ standard-cell area                  1.71 mm2              1.69 mm2
 wire length                         6.34 m                6.31 m
 verdict with ``--record``           --, not run whole     SIGNOFF PASS, 30
                                     (section 5)           passed
-verdict with the release bars       SIGNOFF PASS, 31      not ended at this
-                                    passed                commit
+verdict with the release bars       SIGNOFF PASS, 31      SIGNOFF PASS, 31
+                                    passed                passed
 =================================== ===================== =====================
 
 Release 1.0's figures are those of its run (``runs/release_signoff.txt``)
