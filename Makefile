@@ -25,7 +25,7 @@ CHECK_THREADS := 2
 CI_BENCH_JOBS := 4
 CI_JOBS       := 4
 
-.PHONY: all synth floorplan scan pdn global place cts groute droute repair final gds timing early picture check check_selftest check_flow check_flow_selftest ci-flow views equiv equiv_routed clean FORCE
+.PHONY: all synth floorplan scan pdn global place cts groute droute repair final fill gds timing early picture check check_selftest check_flow check_flow_selftest ci-flow views equiv equiv_routed clean FORCE
 
 all: place
 
@@ -129,13 +129,72 @@ $(FLOW)/10_final.odb: $(STAMPS)/final
 	$(LAYOUT) $(LOGS)/10_final.log flow/final.tcl
 
 #------------------------------------------------------------------------------
-# GDS
+# Fill and GDS
 #------------------------------------------------------------------------------
-# KLayout streams the final DEF out with the cells' and SRAMs' layouts
-$(GDS): $(FLOW)/10_final.odb flow/gds_merge.py
-	klayout -zz -rd in_def=$(FLOW)/10_final.def -rd out_gds=$@ -r flow/gds_merge.py \
+# Metal fill goes into the database, which is extracted again with it.
+# KLayout then streams the filled DEF out with the cells' and SRAMs'
+# layouts, and the kit's fill generator adds Activ and GatPoly fill tile by
+# tile outside the cells.
+fill: $(FLOW)/11_fill.odb
+
+# Near-critical wires come from the timing of the design without fill, in
+# each mode at each corner: every net on a path near failing, since the
+# fill can make another path to an endpoint the worst. The nets of setup
+# paths within the last argument's reach keep fill off the layers next to
+# them too: all of them in the frozen design, and those within 0.15 ns in
+# the ECO, where more left Metal4 below 25% in a window.
+FILL_STACK_FROZEN := 0.5
+FILL_STACK_ECO    := 0.15
+
+# $(call fill_keepouts,DATABASE,SPEF_ROOT,DEF,WORK,OUTPUT,STACK_REACH)
+define fill_keepouts
+	rm -rf $(4) && mkdir -p $(4)
+	for mode in func shift; do for corner in slow typ fast; do \
+	    FILL_DB=$(1) FILL_SPEF=$(2) FILL_MODE=$$mode FILL_CORNER=$$corner FILL_NETS=1 \
+	        FILL_OUT=$(4)/$${mode}_$$corner.tsv \
+	        $(LAYOUT) $(4)/$${mode}_$$corner.log flow/fill_timing.tcl || exit 1; \
+	done; done
+	python3 scripts/fill_keepout.py --def $(3) --stack-setup $(6) --out $(5) $(4)/*.tsv
+endef
+
+$(STAMPS)/fill_keepouts: $(FLOW)/10_final.odb FORCE
+	@STAMP_SETTINGS=$(FILL_STACK_FROZEN) flow/stamp.sh $@ $(SDC) flow/fill_timing.tcl scripts/fill_keepout.py \
+	    scripts/fill_timing.py $<
+
+$(FLOW)/fill_keepouts.txt: $(STAMPS)/fill_keepouts
+	$(call fill_keepouts,$(FLOW)/10_final.odb,$(FLOW)/10_final,$(FLOW)/10_final.def,$(FLOW)/fill_near,$@,$(FILL_STACK_FROZEN))
+
+$(STAMPS)/fill: $(FLOW)/10_final.odb $(FLOW)/fill_keepouts.txt FORCE
+	@flow/stamp.sh $@ $(LAYOUT_COMMON) flow/fill.tcl flow/fill_rules.json flow/extract.tcl $(FLOW)/fill_keepouts.txt $<
+
+$(FLOW)/11_fill.odb: $(STAMPS)/fill
+	FILL_INPUT=$(FLOW)/10_final FILL_OUTPUT=$(FLOW)/11_fill FILL_KEEPOUTS=$(FLOW)/fill_keepouts.txt \
+	    $(LAYOUT) $(LOGS)/11_fill.log flow/fill.tcl
+	EXTRACT_STAGE=11_fill $(LAYOUT) $(LOGS)/11_fill_extract.log flow/extract.tcl
+	@grep -h '^fill:' $(LOGS)/11_fill.log
+
+KIT_FILLER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py
+FILL_JOBS  ?= 8
+
+# $(call front_fill,METAL_GDS,DEF,WORK,LOG,GDS)
+define front_fill
+	rm -rf $(3)
+	python3 flow/fill.py prepare --gds $(1) --def $(2) --work $(3) > $(4) 2>&1 || { tail -n 20 $(4); exit 1; }
+	cd $(3) && ls tile_*.gds | sed 's/\.gds$$//' | xargs -P $(FILL_JOBS) -I TILE sh -c \
+	    'PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
+	     -r $(KIT_FILLER) -rd output_file=$$PWD/TILE_filled.gds -rd no_metal -rd no_topmetal \
+	     $$PWD/TILE.gds > TILE.log 2>&1 || { tail -n 5 TILE.log; exit 1; }'
+	python3 flow/fill.py finish --gds $(1) --work $(3) --out $(5) >> $(4) 2>&1 || { tail -n 20 $(4); exit 1; }
+	@grep -h '^fill:' $(4)
+endef
+
+$(FLOW)/metal_fill.gds: $(FLOW)/11_fill.odb flow/gds_merge.py
+	klayout -zz -rd in_def=$(FLOW)/11_fill.def -rd out_gds=$@ -r flow/gds_merge.py \
 	    > $(LOGS)/gds.log 2>&1 || { tail -n 20 $(LOGS)/gds.log; exit 1; }
 	@tail -n 1 $(LOGS)/gds.log
+
+$(GDS): $(FLOW)/metal_fill.gds flow/fill.py
+	$(call front_fill,$<,$(FLOW)/11_fill.def,$(FLOW)/front_fill,$(LOGS)/front_fill.log,$@)
 
 # Timing reports of the placed design alone
 timing: $(FLOW)/5_place.odb
@@ -250,6 +309,94 @@ reset-sim-selftest:
 	    --work $(CHECKS)/reset_bad --fault $(RESET_FAULT)
 
 #------------------------------------------------------------------------------
+# Fill against the keep-outs
+#------------------------------------------------------------------------------
+# Both hand-off GDS files and their copies among the views
+.PHONY: fill-check fill-check-selftest
+
+fill-check:
+	@status=0; \
+	python3 flow/fill_check.py --gds $(GDS) --def $(FLOW)/11_fill.def || status=1; \
+	python3 flow/fill_check.py --gds build/eco/$(TOP)_eco.gds --def build/eco/eco_fill.def || status=1; \
+	cmp $(GDS) $(VIEWS)/$(TOP)/$(TOP).gds || { echo "fill_check: FAIL the views hold another GDS"; status=1; }; \
+	cmp build/eco/$(TOP)_eco.gds $(VIEWS)/$(TOP)_eco/$(TOP).gds || { echo "fill_check: FAIL the ECO's views hold another GDS"; status=1; }; \
+	exit $$status
+
+fill-check-selftest:
+	mkdir -p $(CHECKS)/fill_bad
+	python3 tests/fill/bad_fill.py $(GDS) $(CHECKS)/fill_bad/$(TOP).gds
+	tests/expect_failure.sh fill-check-selftest 'fill_check: FAIL 1 Metal3 fill shapes touch an SRAM outline' \
+	    python3 flow/fill_check.py --gds $(CHECKS)/fill_bad/$(TOP).gds --def $(FLOW)/11_fill.def
+	tests/expect_failure.sh fill-check-selftest 'fill_check: FAIL 1 Activ fill shapes lie over a cell' \
+	    python3 flow/fill_check.py --gds $(CHECKS)/fill_bad/$(TOP).gds --def $(FLOW)/11_fill.def
+	tests/expect_failure.sh fill-check-selftest 'fill_check: FAIL TopMetal2 holds 1 fill shapes' \
+	    python3 flow/fill_check.py --gds $(CHECKS)/fill_bad/$(TOP).gds --def $(FLOW)/11_fill.def
+
+#------------------------------------------------------------------------------
+# Timing with the fill in
+#------------------------------------------------------------------------------
+# Sign-off's extraction leaves fill out, so both designs are timed by the
+# flow's extraction with and without their fill, in each mode at each
+# corner, one corner a session. The check fails on a negative slack with
+# fill or an endpoint that loses more than 10 ps to it.
+FILL_TIMING := $(CHECKS)/fill_timing
+FILL_DESIGN_frozen      := $(TOP)
+FILL_DESIGN_eco         := $(TOP)_eco
+FILL_DB_frozen          := $(FLOW)/10_final.odb
+FILL_DB_eco             := build/eco/eco_final.odb
+FILL_SPEF_frozen_nofill := $(FLOW)/10_final
+FILL_SPEF_frozen_fill   := $(FLOW)/11_fill
+FILL_SPEF_eco_nofill    := build/eco/eco_final
+FILL_SPEF_eco_fill      := build/eco/eco_fill
+FILL_DEF_frozen         := $(FLOW)/11_fill.def
+FILL_DEF_eco            := build/eco/eco_fill.def
+FILL_TABLES = $(foreach wires,nofill fill,$(foreach mode,func shift,$(foreach corner,slow typ fast,\
+              $(FILL_TIMING)/$(FILL_DESIGN_$(1))_$(wires)_$(mode)_$(corner).tsv)))
+
+define fill_timing_table
+$(FILL_TIMING)/$(FILL_DESIGN_$(1))_$(2)_$(3)_$(4).tsv: FORCE
+	@mkdir -p $(FILL_TIMING)/logs
+	FLOW_THREADS=$(CHECK_THREADS) FILL_DB=$(FILL_DB_$(1)) FILL_SPEF=$(FILL_SPEF_$(1)_$(2)) FILL_MODE=$(3) \
+	    FILL_CORNER=$(4) FILL_OUT=$$@ \
+	    $(LAYOUT) $(FILL_TIMING)/logs/$(FILL_DESIGN_$(1))_$(2)_$(3)_$(4).log flow/fill_timing.tcl
+endef
+$(foreach design,frozen eco,$(foreach wires,nofill fill,$(foreach mode,func shift,$(foreach corner,slow typ fast,\
+    $(eval $(call fill_timing_table,$(design),$(wires),$(mode),$(corner)))))))
+
+FILL_COMPARE = python3 scripts/fill_timing.py --tables $(FILL_TIMING) --design $(FILL_DESIGN_$(1)) \
+               --def $(FILL_DEF_$(1)) --spef-nofill $(FILL_SPEF_$(1)_nofill) --spef-fill $(FILL_SPEF_$(1)_fill)
+
+.PHONY: fill-timing fill-timing-frozen fill-timing-eco fill-timing-selftest
+
+fill-timing: fill-timing-frozen fill-timing-eco
+
+fill-timing-frozen: $(call FILL_TABLES,frozen)
+	$(call FILL_COMPARE,frozen) > $(FILL_TIMING)/$(TOP).txt; status=$$?; cat $(FILL_TIMING)/$(TOP).txt; exit $$status
+
+fill-timing-eco: $(call FILL_TABLES,eco)
+	$(call FILL_COMPARE,eco) > $(FILL_TIMING)/$(TOP)_eco.txt; status=$$?; cat $(FILL_TIMING)/$(TOP)_eco.txt; exit $$status
+
+# A copy of the frozen design's tables in which fill costs one setup
+# endpoint 20 ps and turns the worst setup slack negative, and one with a
+# table cut short
+FILL_BAD := $(CHECKS)/fill_timing_bad
+
+fill-timing-selftest:
+	rm -rf $(FILL_BAD) && mkdir -p $(FILL_BAD)/late $(FILL_BAD)/short
+	cp $(FILL_TIMING)/$(TOP)_*.tsv $(FILL_BAD)/late/
+	cp $(FILL_TIMING)/$(TOP)_*.tsv $(FILL_BAD)/short/
+	awk -F '\t' -v OFS='\t' '$$1 == "worst" && $$2 == "setup" { $$3 = -0.001 } \
+	    $$1 == "setup" && !done { $$3 -= 0.020; done = 1 } { print }' \
+	    $(FILL_TIMING)/$(TOP)_fill_func_slow.tsv > $(FILL_BAD)/late/$(TOP)_fill_func_slow.tsv
+	grep -v '^end' $(FILL_TIMING)/$(TOP)_fill_shift_fast.tsv > $(FILL_BAD)/short/$(TOP)_fill_shift_fast.tsv
+	tests/expect_failure.sh fill-timing-selftest 'fill_timing: FAIL func slow setup slack with fill' \
+	    $(subst --tables $(FILL_TIMING),--tables $(FILL_BAD)/late,$(call FILL_COMPARE,frozen))
+	tests/expect_failure.sh fill-timing-selftest 'fill_timing: FAIL func slow setup .* loses [0-9.]+ ps to the fill, 0' \
+	    $(subst --tables $(FILL_TIMING),--tables $(FILL_BAD)/late,$(call FILL_COMPARE,frozen))
+	tests/expect_failure.sh fill-timing-selftest 'fill_timing: FAIL .*shift_fast.tsv is missing or incomplete' \
+	    $(subst --tables $(FILL_TIMING),--tables $(FILL_BAD)/short,$(call FILL_COMPARE,frozen))
+
+#------------------------------------------------------------------------------
 # Targets that sign-off does not measure
 #------------------------------------------------------------------------------
 # Placed utilization, pins and chains are held by 'make check'
@@ -276,7 +423,7 @@ target-checks-selftest:
 UNIT       := build/unit
 UNIT_BENCH := alu branch_compare shift_alu muldiv mac_unit lsu async_fifo reset_control host_link core
 
-.PHONY: model-test unit ci ci-parts ci-bench ci-early ci-checks record release worst-paths density-tables signoff signoff-frozen signoff-eco-build signoff-eco signoff-checks scan-sim-final target-checks-final $(UNIT_BENCH:%=unit-%)
+.PHONY: model-test unit ci ci-parts ci-bench ci-early ci-checks record release worst-paths density-tables signoff signoff-frozen signoff-frozen-density signoff-eco-files signoff-eco signoff-eco-density signoff-eco-checks signoff-fill-checks signoff-checks scan-sim-final target-checks-final $(UNIT_BENCH:%=unit-%)
 
 # The reference model against typed-in answers, and the committed cases
 # against a fresh build of them
@@ -340,7 +487,7 @@ scan-sim-final:
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW)/10_final.v
 
 target-checks-final:
-	$(MAKE) --no-print-directory target-checks TARGET_DB=$(FLOW)/10_final.odb TARGET_SPEF=$(FLOW)/10_final_slow.spef
+	$(MAKE) --no-print-directory target-checks TARGET_DB=$(FLOW)/11_fill.odb TARGET_SPEF=$(FLOW)/11_fill_slow.spef
 
 # The record's figures, renewed from the built designs by the checks that
 # make them, with the files of the run
@@ -350,32 +497,52 @@ record: views
 	signoff run signoff/$(TOP).toml --only $(RECORD_CHECKS) --record --out build/signoff/record
 	signoff run signoff/$(TOP)_eco.toml --only $(RECORD_CHECKS) --record --out build/signoff/record_eco
 
-# From a clean checkout: the frozen design through GDS and its views, then
-# its whole sign-off run beside its own checks and the ECO's build and
-# checks, then the ECO's whole sign-off run. One sign-off runs at a time,
-# every part runs, and the verdict comes at the end.
+# From a clean checkout: both designs through their filled GDS and views.
+# Each design's whole sign-off starts as soon as its files are built, with
+# its density run and own checks beside it, so that the ECO's build and
+# sign-off overlap the frozen design's. Every part runs, each in its own
+# folder, and the verdict comes at the end.
 SIGNOFF_OPTIONS ?= --record
+SIGNOFF_JOBS    := 4
+DENSITY_JOBS    := 2
 
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory -j 3 signoff-frozen signoff-checks signoff-eco-build || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	echo "signoff: exit $$status"; \
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -k -j 8 signoff-frozen signoff-frozen-density signoff-checks \
+	    signoff-eco signoff-eco-density signoff-eco-checks signoff-fill-checks || status=1; \
+	$(MAKE) --no-print-directory density-tables || status=1; \
+	echo "signoff: wall time $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status
 
 signoff-frozen: $(GDS) views-frozen
-	signoff run signoff/$(TOP).toml $(SIGNOFF_OPTIONS) --out build/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml $(SIGNOFF_OPTIONS) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)
 
-signoff-eco-build: $(FLOW)/10_final.odb
+signoff-frozen-density: $(GDS)
+	signoff run signoff/$(TOP)_density.toml --only drc -j $(DENSITY_JOBS) --out build/signoff/density_$(TOP)
+
+signoff-eco-files: $(FLOW)/10_final.odb
+	$(MAKE) --no-print-directory eco-gds views-eco
+
+signoff-eco: signoff-eco-files
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_OPTIONS) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_eco
+
+signoff-eco-density: signoff-eco-files
+	signoff run signoff/$(TOP)_eco_density.toml --only drc -j $(DENSITY_JOBS) --out build/signoff/density_$(TOP)_eco
+
+signoff-eco-checks: signoff-eco-files
 	@status=0; \
-	$(MAKE) --no-print-directory eco-gds views-eco || exit 1; \
 	for target in eco-checks eco-checks-selftest eco-kit-selftest eco-equiv; do \
-	    $(MAKE) --no-print-directory $$target || { echo "signoff-eco-build: FAIL $$target"; status=1; }; \
+	    $(MAKE) --no-print-directory $$target || { echo "signoff-eco-checks: FAIL $$target"; status=1; }; \
 	done; \
 	exit $$status
 
-signoff-eco:
-	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_OPTIONS) --out build/signoff/$(TOP)_eco
+# Fill of both designs against the keep-outs, and their timing with it
+signoff-fill-checks: views-frozen signoff-eco-files
+	@status=0; \
+	for target in fill-check fill-check-selftest fill-timing fill-timing-selftest; do \
+	    $(MAKE) --no-print-directory -j 4 $$target || { echo "signoff-fill-checks: FAIL $$target"; status=1; }; \
+	done; \
+	exit $$status
 
 # Excerpts of the worst setup paths in func at the slow corner and the worst
 # hold paths at the fast corner, from the whole sign-off runs of both

@@ -94,10 +94,25 @@ $(ECO)/eco_final.odb: $(ECO)/eco_5_repair.odb eco/final.tcl flow/report.tcl $(EC
 	$(ECO_ENV) FINAL_INPUT=eco_5_repair $(LAYOUT) $(ECO_LOGS)/eco_final.log eco/final.tcl
 	@cat $(ECO)/reports/eco_final_summary.txt
 
-$(ECO_GDS): $(ECO)/eco_final.odb flow/gds_merge.py
-	klayout -zz -rd in_def=$(ECO)/eco_final.def -rd out_gds=$@ -r flow/gds_merge.py \
+# Fill after the ECO's own routing, as the frozen design is filled, and
+# extraction again with the raised rules
+$(ECO)/fill_keepouts.txt: $(ECO)/eco_final.odb flow/fill_timing.tcl scripts/fill_keepout.py scripts/fill_timing.py $(SDC) \
+                          Makefile
+	$(call fill_keepouts,$(ECO)/eco_final.odb,$(ECO)/eco_final,$(ECO)/eco_final.def,$(ECO)/fill_near,$@,$(FILL_STACK_ECO))
+
+$(ECO)/eco_fill.odb: $(ECO)/eco_final.odb $(ECO)/fill_keepouts.txt flow/fill.tcl flow/fill_rules.json $(ECO_COMMON)
+	$(ECO_ENV) FILL_INPUT=$(ECO)/eco_final FILL_OUTPUT=$(ECO)/eco_fill FILL_KEEPOUTS=$(ECO)/fill_keepouts.txt \
+	    $(LAYOUT) $(ECO_LOGS)/eco_fill.log flow/fill.tcl
+	$(ECO_ENV) EXTRACT_STAGE=eco_fill $(LAYOUT) $(ECO_LOGS)/eco_fill_extract.log eco/extract.tcl
+	@grep -h '^fill:' $(ECO_LOGS)/eco_fill.log
+
+$(ECO)/metal_fill.gds: $(ECO)/eco_fill.odb flow/gds_merge.py
+	klayout -zz -rd in_def=$(ECO)/eco_fill.def -rd out_gds=$@ -r flow/gds_merge.py \
 	    > $(ECO_LOGS)/gds.log 2>&1 || { tail -n 20 $(ECO_LOGS)/gds.log; exit 1; }
 	@tail -n 1 $(ECO_LOGS)/gds.log
+
+$(ECO_GDS): $(ECO)/metal_fill.gds flow/fill.py
+	$(call front_fill,$<,$(ECO)/eco_fill.def,$(ECO)/front_fill,$(ECO_LOGS)/front_fill.log,$@)
 
 # The ECO netlist against the RTL, with scan_en held low
 eco-equiv: $(ECO)/eco_final.odb

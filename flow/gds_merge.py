@@ -36,6 +36,18 @@ if top is None:
     raise RuntimeError("gds_merge: no cell %s in %s" % (design, in_def))
 
 # ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+# The reader puts the DEF's fill into a cell of its own. Its shapes go into
+# the top cell, where the kit's rules expect fill.
+fill = layout.cell(design + "_DEF_FILL")
+if fill is not None:
+    for instance in list(top.each_inst()):
+        if instance.cell_index == fill.cell_index():
+            instance.flatten()
+    fill.delete()
+
+# ------------------------------------------------------------------------------
 # Cell layouts
 # ------------------------------------------------------------------------------
 # The abstracts from the LEFs are emptied and filled again from the GDS

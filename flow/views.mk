@@ -47,12 +47,14 @@ endef
 #------------------------------------------------------------------------------
 # Frozen design and ECO
 #------------------------------------------------------------------------------
-views-frozen: $(GDS) $(FLOW)/10_final.odb
-	$(call build_views,$(FLOW)/10_final.odb,$(FLOW)/10_final,$(GDS),$(VIEWS)/$(TOP))
+# Each design's views come from its filled database and the parasitics
+# extracted with the fill
+views-frozen: $(GDS) $(FLOW)/11_fill.odb
+	$(call build_views,$(FLOW)/11_fill.odb,$(FLOW)/11_fill,$(GDS),$(VIEWS)/$(TOP))
 
 # The ECO's database, parasitics and GDS come from its own stage
-views-eco: $(VIEWS_ECO_GDS) $(VIEWS_ECO)/eco_final.odb
-	$(call build_views,$(VIEWS_ECO)/eco_final.odb,$(VIEWS_ECO)/eco_final,$(VIEWS_ECO_GDS),$(VIEWS)/$(TOP)_eco)
+views-eco: $(VIEWS_ECO_GDS) $(VIEWS_ECO)/eco_fill.odb
+	$(call build_views,$(VIEWS_ECO)/eco_fill.odb,$(VIEWS_ECO)/eco_fill,$(VIEWS_ECO_GDS),$(VIEWS)/$(TOP)_eco)
 
 #------------------------------------------------------------------------------
 # Checks of one folder
@@ -84,7 +86,7 @@ views-check:
 # which source the sign-off helper; constraints without output delays; a tie
 # list that claims one load too many; and a pin order with two ports swapped
 VIEWS_BAD := build/views_bad
-BAD_CHECK  = $(VIEWS_MAKE) views-check VIEW_DB=$(FLOW)/10_final.odb VIEW_SPEF=$(FLOW)/10_final \
+BAD_CHECK  = $(VIEWS_MAKE) views-check VIEW_DB=$(FLOW)/11_fill.odb VIEW_SPEF=$(FLOW)/11_fill \
              VIEW_FOLDER=$(VIEWS_BAD)/$(TOP)
 
 views-selftest:
@@ -106,6 +108,6 @@ views-selftest:
 	tests/expect_failure.sh views-selftest 'views_check: FAIL constrained/func' \
 	    $(BAD_CHECK) VIEW_SDC=$(VIEWS_BAD)/no_output_delay.sdc
 	tests/expect_failure.sh views-selftest 'views_pins: FAIL .* lies west of' \
-	    python3 flow/views_pins.py $(FLOW)/10_final.def tests/cases/views_pin_order_swapped.txt $(VIEWS_BAD)/pins.txt
+	    python3 flow/views_pins.py $(FLOW)/11_fill.def tests/cases/views_pin_order_swapped.txt $(VIEWS_BAD)/pins.txt
 	tests/expect_failure.sh views-selftest 'views_netlist: FAIL .* drives' \
 	    python3 flow/views_netlist.py $(VIEWS)/$(TOP)/logs/$(TOP)_with_ties.v $(VIEWS_BAD)/ties.txt $(VIEWS_BAD)/netlist.v

@@ -7,7 +7,7 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/synth/onagadori_dsp.v"
-def   = "build/flow/10_final.def"
+def   = "build/flow/11_fill.def"
 gds   = "build/flow/onagadori_dsp.gds"
 
 # ------------------------------------------------------------------------------

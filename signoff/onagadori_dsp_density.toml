@@ -3,8 +3,8 @@
 # ==============================================================================
 # The configuration of onagadori_dsp with the density rules on and the extra
 # rules left out, run alone as 'signoff run ... --only drc' with its own
-# --out. The block carries fill cells but no metal, active or poly fill, so
-# its figures say what chip integration's fill has to supply.
+# --out by make signoff. Its figures are those of the filled GDS that the
+# block is handed off with.
 
 include = "signoff/onagadori_dsp.toml"
 

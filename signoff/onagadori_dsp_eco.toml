@@ -11,7 +11,7 @@ frozen = "build/flow/10_final"
 
 [files]
 synth = "build/flow/synth/onagadori_dsp.v"
-def   = "build/eco/eco_final.def"
+def   = "build/eco/eco_fill.def"
 gds   = "build/eco/onagadori_dsp_eco.gds"
 
 # ------------------------------------------------------------------------------
