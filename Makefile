@@ -139,14 +139,16 @@ fill: $(FLOW)/11_fill.odb
 
 # Near-critical wires come from the timing of the design without fill, in
 # each mode at each corner: every net on a path near failing, since the
-# fill can make another path to an endpoint the worst. The nets of setup
-# paths within the last argument's reach keep fill off the layers next to
-# them too: all of them in the frozen design, and those within 0.15 ns in
-# the ECO, where more left Metal4 below 25% in a window.
-FILL_STACK_FROZEN := 0.5
-FILL_STACK_ECO    := 0.15
+# fill can make another path to an endpoint the worst. Each design keeps
+# fill as far from them as its density windows allow: the frozen design
+# 1.02 um on the wire's layer (0.6 um and the fill's spacing) and off the
+# layers next to every such net; the ECO, with eight times as many of
+# them, 0.62 um, and off the layers next to the nets of setup paths within
+# 0.25 ns. More left the ECO's Metal4 below 25% in a window.
+FILL_KEEPOUT_FROZEN := --same-layer 0.6 --stack-setup 0.5
+FILL_KEEPOUT_ECO    := --same-layer 0.2 --stack-setup 0.25
 
-# $(call fill_keepouts,DATABASE,SPEF_ROOT,DEF,WORK,OUTPUT,STACK_REACH)
+# $(call fill_keepouts,DATABASE,SPEF_ROOT,DEF,WORK,OUTPUT,OPTIONS)
 define fill_keepouts
 	rm -rf $(4) && mkdir -p $(4)
 	for mode in func shift; do for corner in slow typ fast; do \
@@ -154,15 +156,15 @@ define fill_keepouts
 	        FILL_OUT=$(4)/$${mode}_$$corner.tsv \
 	        $(LAYOUT) $(4)/$${mode}_$$corner.log flow/fill_timing.tcl || exit 1; \
 	done; done
-	python3 scripts/fill_keepout.py --def $(3) --stack-setup $(6) --out $(5) $(4)/*.tsv
+	python3 scripts/fill_keepout.py --def $(3) $(6) --out $(5) $(4)/*.tsv
 endef
 
 $(STAMPS)/fill_keepouts: $(FLOW)/10_final.odb FORCE
-	@STAMP_SETTINGS=$(FILL_STACK_FROZEN) flow/stamp.sh $@ $(SDC) flow/fill_timing.tcl scripts/fill_keepout.py \
+	@STAMP_SETTINGS="$(FILL_KEEPOUT_FROZEN)" flow/stamp.sh $@ $(SDC) flow/fill_timing.tcl scripts/fill_keepout.py \
 	    scripts/fill_timing.py $<
 
 $(FLOW)/fill_keepouts.txt: $(STAMPS)/fill_keepouts
-	$(call fill_keepouts,$(FLOW)/10_final.odb,$(FLOW)/10_final,$(FLOW)/10_final.def,$(FLOW)/fill_near,$@,$(FILL_STACK_FROZEN))
+	$(call fill_keepouts,$(FLOW)/10_final.odb,$(FLOW)/10_final,$(FLOW)/10_final.def,$(FLOW)/fill_near,$@,$(FILL_KEEPOUT_FROZEN))
 
 $(STAMPS)/fill: $(FLOW)/10_final.odb $(FLOW)/fill_keepouts.txt FORCE
 	@flow/stamp.sh $@ $(LAYOUT_COMMON) flow/fill.tcl flow/fill_rules.json flow/extract.tcl $(FLOW)/fill_keepouts.txt $<
@@ -366,7 +368,7 @@ $(foreach design,frozen eco,$(foreach wires,nofill fill,$(foreach mode,func shif
 FILL_COMPARE = python3 scripts/fill_timing.py --tables $(FILL_TIMING) --design $(FILL_DESIGN_$(1)) \
                --def $(FILL_DEF_$(1)) --spef-nofill $(FILL_SPEF_$(1)_nofill) --spef-fill $(FILL_SPEF_$(1)_fill)
 
-.PHONY: fill-timing fill-timing-frozen fill-timing-eco fill-timing-selftest
+.PHONY: fill-timing fill-timing-frozen fill-timing-eco fill-timing-selftest fill-estimates
 
 fill-timing: fill-timing-frozen fill-timing-eco
 
@@ -376,9 +378,22 @@ fill-timing-frozen: $(call FILL_TABLES,frozen)
 fill-timing-eco: $(call FILL_TABLES,eco)
 	$(call FILL_COMPARE,eco) > $(FILL_TIMING)/$(TOP)_eco.txt; status=$$?; cat $(FILL_TIMING)/$(TOP)_eco.txt; exit $$status
 
+# Sign-off's worst paths of both designs, each with the change that the fill
+# makes at its endpoint, once the whole sign-off runs have ended
+fill-estimates:
+	@status=0; \
+	$(call FILL_COMPARE,frozen) --signoff-paths build/signoff/worst_paths_$(TOP).txt \
+	    > $(FILL_TIMING)/$(TOP)_signoff.txt || status=1; \
+	$(call FILL_COMPARE,eco) --signoff-paths build/signoff/worst_paths_$(TOP)_eco.txt \
+	    > $(FILL_TIMING)/$(TOP)_eco_signoff.txt || status=1; \
+	grep -h -A13 "^Sign-off's worst" $(FILL_TIMING)/$(TOP)_signoff.txt $(FILL_TIMING)/$(TOP)_eco_signoff.txt; \
+	grep -h 'FAIL.*sign-off' $(FILL_TIMING)/$(TOP)_signoff.txt $(FILL_TIMING)/$(TOP)_eco_signoff.txt; \
+	exit $$status
+
 # A copy of the frozen design's tables in which fill costs one setup
-# endpoint 20 ps and turns the worst setup slack negative, and one with a
-# table cut short
+# endpoint 20 ps and turns the worst setup slack negative, one with a table
+# cut short, and sign-off's worst setup path of release 1.1 given 1 ps of
+# slack
 FILL_BAD := $(CHECKS)/fill_timing_bad
 
 fill-timing-selftest:
@@ -395,6 +410,9 @@ fill-timing-selftest:
 	    $(subst --tables $(FILL_TIMING),--tables $(FILL_BAD)/late,$(call FILL_COMPARE,frozen))
 	tests/expect_failure.sh fill-timing-selftest 'fill_timing: FAIL .*shift_fast.tsv is missing or incomplete' \
 	    $(subst --tables $(FILL_TIMING),--tables $(FILL_BAD)/short,$(call FILL_COMPARE,frozen))
+	sed '0,/^1\. slack +[0-9.]*/s//1. slack +0.0010/' runs/worst_paths_$(TOP).txt > $(FILL_BAD)/worst_paths.txt
+	tests/expect_failure.sh fill-timing-selftest "fill_timing: FAIL setup .* sign-off's slack with the fill's change is -0" \
+	    $(call FILL_COMPARE,frozen) --signoff-paths $(FILL_BAD)/worst_paths.txt
 
 #------------------------------------------------------------------------------
 # Targets that sign-off does not measure
@@ -510,7 +528,7 @@ signoff:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory -k -j 8 signoff-frozen signoff-frozen-density signoff-checks \
 	    signoff-eco signoff-eco-density signoff-eco-checks signoff-fill-checks || status=1; \
-	$(MAKE) --no-print-directory density-tables || status=1; \
+	$(MAKE) --no-print-directory density-tables worst-paths fill-estimates || status=1; \
 	echo "signoff: wall time $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status
 

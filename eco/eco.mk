@@ -98,7 +98,7 @@ $(ECO)/eco_final.odb: $(ECO)/eco_5_repair.odb eco/final.tcl flow/report.tcl $(EC
 # extraction again with the raised rules
 $(ECO)/fill_keepouts.txt: $(ECO)/eco_final.odb flow/fill_timing.tcl scripts/fill_keepout.py scripts/fill_timing.py $(SDC) \
                           Makefile
-	$(call fill_keepouts,$(ECO)/eco_final.odb,$(ECO)/eco_final,$(ECO)/eco_final.def,$(ECO)/fill_near,$@,$(FILL_STACK_ECO))
+	$(call fill_keepouts,$(ECO)/eco_final.odb,$(ECO)/eco_final,$(ECO)/eco_final.def,$(ECO)/fill_near,$@,$(FILL_KEEPOUT_ECO))
 
 $(ECO)/eco_fill.odb: $(ECO)/eco_final.odb $(ECO)/fill_keepouts.txt flow/fill.tcl flow/fill_rules.json $(ECO_COMMON)
 	$(ECO_ENV) FILL_INPUT=$(ECO)/eco_final FILL_OUTPUT=$(ECO)/eco_fill FILL_KEEPOUTS=$(ECO)/fill_keepouts.txt \

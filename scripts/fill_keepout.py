@@ -1,7 +1,7 @@
 #==============================================================================
 # fill_keepout.py : fill keep-outs around the wires of near-critical paths
 #==============================================================================
-# python3 scripts/fill_keepout.py --def ROUTED_DEF --stack-setup NS --out FILE TABLE...
+# python3 scripts/fill_keepout.py --def ROUTED_DEF --same-layer UM --stack-setup NS --out FILE TABLE...
 # Each TABLE is one of flow/fill_timing.tcl's, made without fill and with
 # its nets. Every net on a path below the reach of its kind, and the clock
 # branches to the registers of such paths, gets a keep-out on its own layer,
@@ -24,15 +24,15 @@ REACH = {("setup", "slow"): 0.5, ("hold", "typ"): 0.10, ("hold", "fast"): 0.10}
 # (--stack-setup), as far as its density windows allow.
 STACK_REACH = {("hold", "typ"): 0.05, ("hold", "fast"): 0.05}
 
-# Each rectangle grows the wire by these margins on its own layer and on the
-# layers above and below. The fill keeps its 0.42 um spacing beyond them.
-SAME_LAYER = 0.6
-NEXT_LAYER = 0.0
+# A rectangle is the wire grown by the design's margin on its own layer
+# (--same-layer) and the wire's outline on the layers above and below. The
+# fill keeps its 0.42 um spacing beyond them.
 
 
 def main():
     parser = argparse.ArgumentParser(description="fill keep-outs around near-critical wires")
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--same-layer", type=float, required=True)
     parser.add_argument("--stack-setup", type=float, required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("tables", nargs="+")
@@ -67,7 +67,7 @@ def main():
                 position = STACK.index(layer)
                 layers = STACK[max(0, position - 1):position + 2] if net in stacked else [layer]
                 for other in layers:
-                    grow = SAME_LAYER if other == layer else NEXT_LAYER
+                    grow = arguments.same_layer if other == layer else 0.0
                     handle.write("%s\t%d\t%d\t%d\t%d\n" % (other, round((x1 - grow) * 1000), round((y1 - grow) * 1000),
                                                           round((x2 + grow) * 1000), round((y2 + grow) * 1000)))
                     rectangles += 1

@@ -180,6 +180,7 @@ def main():
     parser.add_argument("--guard", type=float, default=0.3)
     parser.add_argument("--hold-guard", type=float, default=0.1)
     parser.add_argument("--moved", type=int, default=5)
+    parser.add_argument("--signoff-paths", help="worst paths of a whole sign-off run (scripts/worst_paths.py)")
     arguments = parser.parse_args()
 
     tables = {}
@@ -258,8 +259,57 @@ def main():
             print("   %-40s %8.1f %8.2f %8.2f %+8.2f %7d %9.1f" % (
                 net[:40], length, before_cap * 1000, after_cap * 1000, (after_cap - before_cap) * 1000,
                 beside, stacked))
+    if arguments.signoff_paths:
+        status |= signoff_estimates(arguments.signoff_paths, tables)
+
     print()
     print("fill_timing: %s %s" % ("PASS" if status == 0 else "FAIL", arguments.design))
+    return status
+
+
+def signoff_estimates(path, tables):
+    """Sign-off's worst paths, each with the change that the fill made at its endpoint here."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError:
+        return fail("%s is missing" % path)
+    entries = []
+    kind = None
+    slack = None
+    for line in lines:
+        heading = re.match(r"^\d+ worst (setup|hold) paths", line)
+        if heading:
+            kind = heading.group(1)
+        match = re.match(r"^\d+\. slack ([+-][\d.]+) ns\s+\[([^\]]+)\]", line)
+        if match:
+            slack = float(match.group(1))
+            scenes = [scene.split(",")[0].strip() for scene in match.group(2).split(", ") if "/" in scene]
+        match = re.match(r"^\s+to\s+(\S+)", line)
+        if match and slack is not None:
+            entries.append((kind, slack, scenes[0], match.group(1)))
+            slack = None
+    if not entries:
+        return fail("no paths read from %s" % path)
+    print()
+    print("Sign-off's worst paths without fill (%s), and the change that the fill makes at" % path)
+    print("each endpoint by the flow's timing")
+    print("%-5s %-24s %9s %8s %9s  %s" % ("kind", "scene", "sign-off", "change", "estimate", "endpoint"))
+    status = 0
+    for kind, slack, scene, endpoint in entries:
+        mode, corner_name = scene.split("/")
+        corner = corner_name.split("_")[0]
+        plain = tables[("nofill", mode, corner)][1]
+        filled = tables[("fill", mode, corner)][1]
+        changes = [filled[key][0] - plain[key][0] for key in filled
+                   if key[0] == kind and key in plain and (key[1] == endpoint or key[1].startswith(endpoint + "/"))]
+        if not changes:
+            status |= fail("%s endpoint %s of sign-off is not in the flow's tables" % (kind, endpoint))
+            continue
+        change = min(changes)
+        print("%-5s %-24s %+9.4f %+8.4f %+9.4f  %s" % (kind, scene, slack, change, slack + change, endpoint))
+        if slack + change < 0:
+            status |= fail("%s %s %s: sign-off's slack with the fill's change is %.4f ns" % (
+                kind, scene, endpoint, slack + change))
     return status
 
 
