@@ -441,7 +441,7 @@ target-checks-selftest:
 UNIT       := build/unit
 UNIT_BENCH := alu branch_compare shift_alu muldiv mac_unit lsu async_fifo reset_control host_link core
 
-.PHONY: model-test unit ci ci-parts ci-bench ci-early ci-checks record release worst-paths density-tables signoff signoff-frozen signoff-frozen-density signoff-eco-files signoff-eco signoff-eco-density signoff-eco-checks signoff-fill-checks signoff-checks scan-sim-final target-checks-final $(UNIT_BENCH:%=unit-%)
+.PHONY: model-test unit ci ci-parts ci-bench ci-early ci-checks record release worst-paths density-tables density-windows signoff signoff-frozen signoff-frozen-density signoff-eco-files signoff-eco signoff-density signoff-eco-density signoff-eco-checks signoff-fill-checks signoff-checks release-frozen release-eco scan-sim-final target-checks-final $(UNIT_BENCH:%=unit-%)
 
 # The reference model against typed-in answers, and the committed cases
 # against a fresh build of them
@@ -517,35 +517,51 @@ record: views
 
 # From a clean checkout: both designs through their filled GDS and views.
 # Each design's whole sign-off starts as soon as its files are built, with
-# its density run and own checks beside it, so that the ECO's build and
-# sign-off overlap the frozen design's. Every part runs, each in its own
-# folder, and the verdict comes at the end.
+# its own checks beside it, so that the ECO's build and sign-off overlap
+# the frozen design's. The density runs follow the frozen design's
+# sign-off, beside the rest of the ECO's: with both whole runs and both
+# density runs side by side, the machine's 48 GB ran out and the ECO's run
+# was killed. Every part runs, each in its own folder, records its exit
+# status, and the verdict comes at the end.
 SIGNOFF_OPTIONS ?= --record
 SIGNOFF_JOBS    := 4
 DENSITY_JOBS    := 2
+SIGNOFF_PARTS   := $(TOP) $(TOP)_eco density_$(TOP) density_$(TOP)_eco
 
 signoff:
 	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory -k -j 8 signoff-frozen signoff-frozen-density signoff-checks \
-	    signoff-eco signoff-eco-density signoff-eco-checks signoff-fill-checks || status=1; \
-	$(MAKE) --no-print-directory density-tables worst-paths fill-estimates || status=1; \
+	mkdir -p build/signoff; rm -f $(SIGNOFF_PARTS:%=build/signoff/%.status); \
+	$(MAKE) --no-print-directory -k -j 8 signoff-frozen signoff-eco signoff-density signoff-checks \
+	    signoff-eco-checks signoff-fill-checks || status=1; \
+	$(MAKE) --no-print-directory density-tables density-windows worst-paths fill-estimates || status=1; \
+	for part in $(SIGNOFF_PARTS); do \
+	    code=$$(cat build/signoff/$$part.status 2>/dev/null || echo missing); \
+	    echo "signoff: $$part exit $$code"; [ "$$code" = 0 ] || status=1; \
+	done; \
 	echo "signoff: wall time $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status
 
 signoff-frozen: $(GDS) views-frozen
-	signoff run signoff/$(TOP).toml $(SIGNOFF_OPTIONS) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)
-
-signoff-frozen-density: $(GDS)
-	signoff run signoff/$(TOP)_density.toml --only drc -j $(DENSITY_JOBS) --out build/signoff/density_$(TOP)
+	signoff run signoff/$(TOP).toml $(SIGNOFF_OPTIONS) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP); \
+	    echo $$? > build/signoff/$(TOP).status
 
 signoff-eco-files: $(FLOW)/10_final.odb
 	$(MAKE) --no-print-directory eco-gds views-eco
 
 signoff-eco: signoff-eco-files
-	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_OPTIONS) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_eco
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_OPTIONS) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_eco; \
+	    echo $$? > build/signoff/$(TOP)_eco.status
 
-signoff-eco-density: signoff-eco-files
-	signoff run signoff/$(TOP)_eco_density.toml --only drc -j $(DENSITY_JOBS) --out build/signoff/density_$(TOP)_eco
+signoff-density: signoff-frozen signoff-eco-files
+	$(MAKE) --no-print-directory -j 2 signoff-frozen-density signoff-eco-density
+
+signoff-frozen-density:
+	signoff run signoff/$(TOP)_density.toml --only drc -j $(DENSITY_JOBS) --out build/signoff/density_$(TOP); \
+	    echo $$? > build/signoff/density_$(TOP).status
+
+signoff-eco-density:
+	signoff run signoff/$(TOP)_eco_density.toml --only drc -j $(DENSITY_JOBS) --out build/signoff/density_$(TOP)_eco; \
+	    echo $$? > build/signoff/density_$(TOP)_eco.status
 
 signoff-eco-checks: signoff-eco-files
 	@status=0; \
@@ -582,7 +598,31 @@ density-tables:
 	python3 scripts/density_table.py --run build/signoff/density_$(TOP)_eco \
 	    --label "$(TOP)_eco, run build/signoff/density_$(TOP)_eco" > build/signoff/density_$(TOP)_eco.txt
 
+# Density windows of Metal2 to Metal5 with the fill: the drawn area of each
+# window from release 1.1's density runs of the layout without fill
+# (runs/density_windows_drawn_*.tsv, made by the same script's 'drawn'
+# step), and the fill inside it from the filled DEF
+density-windows:
+	python3 scripts/density_windows.py windows --drawn runs/density_windows_drawn_$(TOP).tsv \
+	    --def $(FLOW)/11_fill.def --label $(TOP) > build/signoff/density_windows_$(TOP).txt
+	python3 scripts/density_windows.py windows --drawn runs/density_windows_drawn_$(TOP)_eco.tsv \
+	    --def build/eco/eco_fill.def --label $(TOP)_eco > build/signoff/density_windows_$(TOP)_eco.txt
+	@cat build/signoff/density_windows_$(TOP).txt build/signoff/density_windows_$(TOP)_eco.txt
+
 # The release bars for both designs, on a build that has passed
 release: views
 	signoff run signoff/$(TOP).toml --release --out build/signoff/release
 	signoff run signoff/$(TOP)_eco.toml --release --out build/signoff/release_eco
+
+# One design's release bars and the own checks, on a build that has passed
+release-frozen: views-frozen
+	@status=0; \
+	signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release || status=1; \
+	$(MAKE) --no-print-directory signoff-checks signoff-fill-checks || status=1; \
+	echo "release-frozen: exit $$status"; exit $$status
+
+release-eco: signoff-eco-files
+	@status=0; \
+	signoff run signoff/$(TOP)_eco.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release_eco || status=1; \
+	$(MAKE) --no-print-directory signoff-eco-checks signoff-fill-checks || status=1; \
+	echo "release-eco: exit $$status"; exit $$status
