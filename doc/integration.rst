@@ -33,16 +33,16 @@ after the cell.
 ============================== ================================================================
 File                           Contents
 ============================== ================================================================
-``onagadori_dsp.gds``          routed layout with the ten SRAMs and the cells, fill cells included;
-                               no metal, active or poly fill (section 8)
+``onagadori_dsp.gds``          routed layout with the ten SRAMs and the cells, fill cells included,
+                               filled on Activ, GatPoly, Metal1 to Metal5 and TopMetal1 (section 8)
 ``onagadori_dsp.lef``          abstract: outline, pins, supply straps, obstructions, antenna data
 ``onagadori_dsp.v``            netlist without fill and tie cells, constants in place of ties
 ``onagadori_dsp_physical.v``   netlist of every instance, fill and ties included, with supplies
 ``onagadori_dsp_<corner>.lib`` timing view of one corner (``slow_1p08V_125C``,
                                ``typ_1p20V_25C``, ``fast_1p32V_m40C``)
-``onagadori_dsp_slow.spef``    extracted parasitics, capacitance raised by 12%
-``onagadori_dsp_typ.spef``     extracted parasitics as extracted
-``onagadori_dsp_fast.spef``    extracted parasitics, capacitance lowered by 12%
+``onagadori_dsp_slow.spef``    parasitics extracted with the fill, capacitance raised by 12%
+``onagadori_dsp_typ.spef``     parasitics extracted with the fill, as extracted
+``onagadori_dsp_fast.spef``    parasitics extracted with the fill, capacitance lowered by 12%
 ``onagadori_dsp_func.sdc``     functional constraints, stand-alone
 ``onagadori_dsp_shift.sdc``    scan shift constraints, stand-alone
 ``onagadori_dsp_pins.txt``     pin order with layer and position of each pin
@@ -130,8 +130,10 @@ that figure invalid. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to
 -------------
 
 The abstract blocks Metal1 to TopMetal1 over the whole outline, so the chip
-can neither place cells nor route on these layers over the block. TopMetal2
-is free over the block for the chip's supply straps and long wires. The
+can neither place cells nor route on these layers over the block. The block
+arrives filled on these layers (section 8), so the chip's fill must leave
+them alone over the block too. TopMetal2 is free over the block for the
+chip's supply straps, long wires and fill. The
 signal pins are reached from the south only, and the chip should leave a
 routing channel along the south edge between x = 742 and 1,670 um for the
 234 wires. The abstract carries the antenna data of every pin (gate and
@@ -291,52 +293,18 @@ compared and are equal, and the ECO's plain netlist holds no banned cell.
 8 Fill and density
 ==================
 
-The GDS of both designs holds the kit's fill cells in the rows but no metal,
-active or poly fill. Chip integration fills the block. The kit's density
-rules were run once on each design's GDS as it is handed off, with
-sign-off's DRC and the density rules switched on
-(``signoff/onagadori_dsp_density.toml`` and
-``signoff/onagadori_dsp_eco_density.toml``, ``--only drc``, each with its
-own output folder; the kit's extra rules were left out). The main rules
-passed in both runs, and no rule was broken by too much material: every
-miss is a minimum density. The global densities of the two runs are given
-below, in percent of the die.
-
-============ ============ ============ ============ ==============================
-Layer        Frozen       ECO          Rule         Result
-============ ============ ============ ============ ==============================
-Activ        33.48        34.41        35 to 55     below minimum (AFil.g)
-GatPoly      19.07        18.49        15 or more   pass
-Metal1       30.38        31.53        35 to 60     below minimum (M1.j)
-Metal2       16.85        17.50        35 to 60     below minimum (M2.j)
-Metal3       20.99        21.74        35 to 60     below minimum (M3.j)
-Metal4       20.67        20.87        35 to 60     below minimum (M4.j)
-Metal5       11.91        11.85        35 to 60     below minimum (M5.j)
-TopMetal1    25.23        24.58        25 to 70     frozen: pass, 0.23 points
-                                                    above the minimum; ECO:
-                                                    below minimum (TM1.c)
-TopMetal2    0.00         0.00         25 to 70     below minimum (TM2.c); the
-                                                    chip's layer
-============ ============ ============ ============ ==============================
-
-The rules on windows of 800 x 800 um (25% at least in each) miss on
-Metal2, Metal3 and Metal5 in all 18 windows that the deck lays over the die
-and on Metal4 in 16 of them (M2Fil.h to M5Fil.h), in both designs; Metal1
-and Activ meet their window rules. ``runs/density.rst`` gives every rule,
-the runs and the coverage of the windows.
-
-Chip integration therefore fills the block with the kit's fill rules:
-Activ with GatPoly, Metal1 to Metal5 and TopMetal1 over the block's free
-area, to at least each layer's global minimum and 25% in every window.
-TopMetal1 misses by 0.42 points in the ECO and stands 0.23 points above
-its minimum in the frozen design. TopMetal2 is the chip's. The block
-forbids fill in the places below.
+Both designs arrive filled. Metal fill on Metal1 to Metal5 and TopMetal1
+lies in the routed database and its DEF, and Activ and GatPoly fill from
+the kit's generator in the GDS, all in the top cell on the kit's filler
+datatype. The fill follows the kit's fill rules and keeps these places
+free.
 
 ====================================== =============================================== ================
 Place                                  Extent, um from the die's lower left corner      Layers
 ====================================== =============================================== ================
 Data SRAMs ``u_dm_x0`` to ``u_dm_x2``  x 10.08 to 201.42; y 178.30 to 594.94,           Activ to
-                                       634.94 to 1,051.58 and 1,091.58 to 1,508.22      TopMetal1
+                                       634.94 to 1,051.58 and 1,091.58 to 1,508.22,     TopMetal1
+                                       each with 1 um around it
 Data SRAMs ``u_dm_y0`` to ``u_dm_y2``  x 2,210.10 to 2,401.44; the same three ranges   Activ to
                                        of y                                             TopMetal1
 Data SRAMs ``u_dm_x3``, ``u_dm_y3``    y 11.34 to 202.68; x 301.42 to 718.06 and        Activ to
@@ -345,13 +313,58 @@ Program SRAMs ``u_pm0``, ``u_pm1``     y 1,316.88 to 1,508.22; x 401.28 to 1,185
                                        and 1,225.76 to 2,010.24                         TopMetal1
 Pin window                             x 742 to 1,670, y 0 to 5                         Metal2 to
                                                                                         Metal4
+Cells                                  every cell outline, fill cells included          Activ, GatPoly
+Die edge                               1 um inside the outline                          all
+TopMetal2                              the whole block                                  TopMetal2
 ====================================== =============================================== ================
 
-The SRAMs are the kit's layouts, and their timing views hold for them as
-drawn, so nothing is added inside their outlines. The pin window keeps
-the chip's wires free to reach the 234 signal pins (section 3.1). The
-block's timing views and parasitics are of the layout without fill:
-metal fill beside the block's wires adds capacitance that they do not
-hold, so the chip's timing after fill must extract the block with its
-fill. The block's worst setup slack at the slow corner is +0.109 ns in
-the frozen design and +0.026 ns in the ECO of release 1.1.
+The metal fill also keeps 0.2 um (ECO) or 0.6 um (frozen design) more than
+the kit's spacing from the wires of paths near their limit, and stays off
+the layers above and below the most critical of them (``runs/fill.rst``, section 3). The table gives
+each layer's global density with the fill, from sign-off's DRC with the
+kit's density rules in the clean-checkout run of release 1.2, in percent
+of the die.
+
+============ ============ ============ ============ ==============================
+Layer        Frozen       ECO          Rule         Result
+============ ============ ============ ============ ==============================
+Activ        36.03        36.94        35 to 55     pass
+GatPoly      20.61        20.02        15 or more   pass
+Metal1       44.68        44.63        35 to 60     pass
+Metal2       35.91        34.40        35 to 60     frozen pass; ECO below (M2.j)
+Metal3       36.06        34.31        35 to 60     frozen pass; ECO below (M3.j)
+Metal4       41.49        38.83        35 to 60     pass
+Metal5       32.92        31.06        35 to 60     below minimum (M5.j)
+TopMetal1    36.86        35.62        25 to 70     pass
+TopMetal2    0.00         0.00         25 to 70     the chip's layer (TM2.c)
+============ ============ ============ ============ ==============================
+
+Every window rule passes in both designs; the least window of Metal2 to
+Metal5 is 27.45% in the frozen design and 25.08% in the ECO
+(``runs/density.rst``, section 5). The global misses are chip-wide rules:
+the chip meets them when its own area is filled denser. No fill may lie
+inside the SRAM outlines (25.6% of the die, with no Metal5 of their own),
+which keeps Metal5 below 35% in both designs; in the ECO the fill kept away
+from its 18,045 near-critical nets leaves Metal2 and Metal3 0.6 and 0.7
+points short. With the block taking a share ``b`` of the chip, the rest
+of the chip needs (35 - 31.06 ``b``)/(1 - ``b``) percent of Metal5, 36.7%
+at ``b`` = 0.3.
+
+Chip integration therefore fills nothing over the block on Activ to
+TopMetal1, which the abstract blocks, and fills TopMetal2 over the block
+and its own area around it with the kit's rules. The block's fill stops
+1 um inside its outline, so the chip's fill keeps the kit's spacing from
+the outline.
+
+The fill adds capacitance to the block's wires. Sign-off's extraction
+leaves fill out, so sign-off's slack figures hold no fill. The
+block's SPEF files and timing views are extracted with the fill by the
+flow's extraction, which raises the summed net capacitance of the frozen
+design by 5.4%. By that extraction the fill moves the worst setup slack at
+the slow corner by -7.0 ps in the frozen design and -5.4 ps in the ECO,
+and the worst hold slack at the fast corner by +5.8 and -3.2 ps; every
+slack stays positive in both modes at every corner. Sign-off's five worst
+setup and hold paths of each design, with the fill's change at their
+endpoints, are in ``runs/fill.rst``, section 4.3. Chip timing should read
+the block's SPEF files, which hold the fill, or extract the block with its
+fill.

@@ -43,4 +43,12 @@ f9c11b6    2         release 1.1: clean  +0.109  0         +0.026  2         0  
 f9c11b6    2 (ECO)   release 1.1: ECO,   +0.026  0         +0.039  --        0     1.69         ``release11_signoff.txt``,
                      sign-off, record,                                                          ``eco.rst`` (section 7),
                      release                                                                    ``worst_paths.rst``
+c4dfc75    2         release 1.2: clean  +0.109  0         +0.026  2         0     1.55         ``release12_signoff.txt``,
+                     checkout, filled                                                           ``fill.rst``,
+                     GDS, sign-off,                                                             ``density.rst`` (section 5)
+                     record, release
+c4dfc75    2 (ECO)   release 1.2: ECO,   --      --        --      --        --    1.69         ``release12_signoff.txt``,
+                     filled GDS; whole                                                          ``fill.rst``
+                     run killed (out of
+                     memory), run again
 ========== ========= =================== ======= ========= ======= ========= ===== ============ =============================

@@ -101,3 +101,96 @@ it together with the chip, with the kit's fill rules, so that the windows
 that straddle the block's edge are filled once. Fill beside the block's
 wires adds capacitance that its timing views do not hold, which the
 integration notes say.
+
+4 Release 1.1: TopMetal1 of the ECO
+===================================
+
+The ECO's TopMetal1 stood 0.65 points below the frozen design's although
+the ECO changes no supply strap. Both GDS files hold the same 874,527 um2
+of strap and pin shapes on TopMetal1; the difference is signal wiring. The
+frozen design routes 30,046 um of signal wire on TopMetal1 in 386
+segments, and the ECO 15,674 um in 180, because the ECO's rerouted nets
+went to lower layers. At 1.64 um of width that is 49,300 and 25,700 um2 of
+wire, 0.64 points of the die, and the GDS of each design holds exactly the
+TopMetal1 that its DEF routes. It is no fault of the ECO's GDS, so nothing
+was changed for it; the fill of release 1.2 brings both designs above 35%.
+
+5 Release 1.2: the filled GDS
+=============================
+
+5.1 Runs
+--------
+
+From release 1.2 the block is handed off filled (``runs/fill.rst``), and
+``make signoff`` runs the density variants on the filled GDS of both
+designs beside the whole sign-off runs, each with its own folder
+(``build/signoff/density_onagadori_dsp`` and
+``build/signoff/density_onagadori_dsp_eco``). The figures below come from
+the clean-checkout run of commit ``c4dfc75`` (``runs/release12_signoff.txt``);
+``runs/density12_onagadori_dsp.txt`` and ``runs/density12_onagadori_dsp_eco.txt``
+are the tables that ``make density-tables`` made from it. The main rules of
+the deck passed in both runs, with the fill in, and the figures of the
+frozen design equal those of a trial on the working build.
+
+5.2 Results
+-----------
+
+The table gives each rule's figure on the GDS of release 1.1 (section 2)
+and on the filled GDS of release 1.2, in percent of the die.
+
+============= ============== ================== ================== ================== ==================
+Rule          Limit          Frozen, 1.1        Frozen, 1.2        ECO, 1.1           ECO, 1.2
+============= ============== ================== ================== ================== ==================
+AFil.g        Activ, 35-55   33.48 miss         36.03 pass         34.41 miss         36.94 pass
+GFil.g        GatPoly, 15    19.07 pass         20.61 pass         18.49 pass         20.02 pass
+M1.j, M1.k    35-60          30.38 miss         44.68 pass         31.53 miss         44.63 pass
+M2.j, M2.k    35-60          16.85 miss         35.91 pass         17.50 miss         34.40 miss
+M3.j, M3.k    35-60          20.99 miss         36.06 pass         21.74 miss         34.31 miss
+M4.j, M4.k    35-60          20.67 miss         41.49 pass         20.87 miss         38.83 pass
+M5.j, M5.k    35-60          11.91 miss         32.92 miss         11.85 miss         31.06 miss
+TM1.c, TM1.d  25-70          25.23 pass         36.86 pass         24.58 miss         35.62 pass
+TM2.c, TM2.d  25-70          0.00 miss          0.00 miss          0.00 miss          0.00 miss
+============= ============== ================== ================== ================== ==================
+
+Every window rule passes in both designs on the filled GDS: AFil.g2 and
+AFil.g3, and M1Fil.h to M5Fil.h with their maxima. Sign-off reports a
+window only where it misses, so the least window of Metal2 to Metal5 is
+given by ``make density-windows``, which adds the fill inside each window
+(read from the filled DEF) to the drawn area that section 2's runs
+reported for it (``runs/density_windows_drawn_*.tsv``). The table lists
+the least window of each layer, in percent.
+
+======== ================================ ================================
+Layer    Frozen design                    ECO
+======== ================================ ================================
+Metal2   28.34 (x 800-1,600, y 400-1,200) 26.18 (x 800-1,600, y 400-1,200)
+Metal3   27.45 (x 800-1,600, y 400-1,200) 25.46 (x 1,200-2,000, y 400-1,200)
+Metal4   28.84 (x 800-1,600, y 400-1,200) 25.08 (x 800-1,600, y 400-1,200)
+Metal5   28.85 (x 400-1,200, y 720-1,520) 26.72 (x 800-1,600, y 400-1,200)
+======== ================================ ================================
+
+Metal1 and Activ met their window rules before the fill and only gained;
+their least windows were not computed. Nothing is too dense.
+
+5.3 What misses and why
+-----------------------
+
+- TM2.c, both designs, 0.00%: TopMetal2 belongs to the chip (block
+  specification, section 9.4), and the block draws neither wires nor fill
+  on it.
+- M5.j, both designs, 32.92% and 31.06%: no fill may lie inside the ten
+  SRAM outlines, which cover 25.6% of the die and hold no Metal5 of their
+  own. Without the keep-outs around near-critical wires the frozen design
+  reached 32.95%, so the SRAM outlines alone keep Metal5 below 35%.
+- M2.j and M3.j, ECO only, 34.40% and 34.31%: the ECO keeps fill away from
+  the wires of its 18,045 near-critical nets, which fill would cost up to
+  240 ps (``runs/fill.rst``, section 3). The frozen design, with 1,348 such
+  nets, passes both at 35.91% and 36.06%.
+
+Each of these is a global rule, which the kit applies to the whole chip,
+and each window over the block passes. The chip meets them once its own
+area carries enough density: for Metal5, with the block taking a share
+``b`` of the chip, the rest of the chip needs (35 - 31.06 ``b``)/(1 - ``b``)
+percent, 36.7% at ``b`` = 0.3. The misses stand in ``signoff/pending`` as
+open rows of the density runs, two for the frozen design and four for the
+ECO.
