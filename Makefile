@@ -609,20 +609,28 @@ density-windows:
 	    --def build/eco/eco_fill.def --label $(TOP)_eco > build/signoff/density_windows_$(TOP)_eco.txt
 	@cat build/signoff/density_windows_$(TOP).txt build/signoff/density_windows_$(TOP)_eco.txt
 
-# The release bars for both designs, on a build that has passed
-release: views
-	signoff run signoff/$(TOP).toml --release --out build/signoff/release
-	signoff run signoff/$(TOP)_eco.toml --release --out build/signoff/release_eco
+# The release bars for both designs, on a build that has passed: both
+# runs side by side, as the whole sign-offs of 'make signoff' run, and
+# every own script once beside them. Each run records its exit status and
+# the verdict comes at the end.
+RELEASE_PARTS := release release_eco
 
-# One design's release bars and the own checks, on a build that has passed
+release:
+	@start=$$(date +%s); status=0; \
+	mkdir -p build/signoff; rm -f $(RELEASE_PARTS:%=build/signoff/%.status); \
+	$(MAKE) --no-print-directory -k -j 8 release-frozen release-eco signoff-checks signoff-eco-checks \
+	    signoff-fill-checks || status=1; \
+	for part in $(RELEASE_PARTS); do \
+	    code=$$(cat build/signoff/$$part.status 2>/dev/null || echo missing); \
+	    echo "release: $$part exit $$code"; [ "$$code" = 0 ] || status=1; \
+	done; \
+	echo "release: wall time $$(( $$(date +%s) - start )) s, exit $$status"; \
+	exit $$status
+
 release-frozen: views-frozen
-	@status=0; \
-	signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release || status=1; \
-	$(MAKE) --no-print-directory signoff-checks signoff-fill-checks || status=1; \
-	echo "release-frozen: exit $$status"; exit $$status
+	signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release; \
+	    echo $$? > build/signoff/release.status
 
 release-eco: signoff-eco-files
-	@status=0; \
-	signoff run signoff/$(TOP)_eco.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release_eco || status=1; \
-	$(MAKE) --no-print-directory signoff-eco-checks signoff-fill-checks || status=1; \
-	echo "release-eco: exit $$status"; exit $$status
+	signoff run signoff/$(TOP)_eco.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release_eco; \
+	    echo $$? > build/signoff/release_eco.status

@@ -96,8 +96,11 @@ $(ECO)/eco_final.odb: $(ECO)/eco_5_repair.odb eco/final.tcl flow/report.tcl $(EC
 
 # Fill after the ECO's own routing, as the frozen design is filled, and
 # extraction again with the raised rules
-$(ECO)/fill_keepouts.txt: $(ECO)/eco_final.odb flow/fill_timing.tcl scripts/fill_keepout.py scripts/fill_timing.py $(SDC) \
-                          Makefile
+$(ECO_STAMPS)/fill_keepouts: $(ECO)/eco_final.odb FORCE
+	@STAMP_SETTINGS="$(FILL_KEEPOUT_ECO)" flow/stamp.sh $@ $(SDC) flow/fill_timing.tcl scripts/fill_keepout.py \
+	    scripts/fill_timing.py $<
+
+$(ECO)/fill_keepouts.txt: $(ECO_STAMPS)/fill_keepouts
 	$(call fill_keepouts,$(ECO)/eco_final.odb,$(ECO)/eco_final,$(ECO)/eco_final.def,$(ECO)/fill_near,$@,$(FILL_KEEPOUT_ECO))
 
 $(ECO)/eco_fill.odb: $(ECO)/eco_final.odb $(ECO)/fill_keepouts.txt flow/fill.tcl flow/fill_rules.json $(ECO_COMMON)
