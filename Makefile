@@ -368,7 +368,7 @@ $(foreach design,frozen eco,$(foreach wires,nofill fill,$(foreach mode,func shif
 FILL_COMPARE = python3 scripts/fill_timing.py --tables $(FILL_TIMING) --design $(FILL_DESIGN_$(1)) \
                --def $(FILL_DEF_$(1)) --spef-nofill $(FILL_SPEF_$(1)_nofill) --spef-fill $(FILL_SPEF_$(1)_fill)
 
-.PHONY: fill-timing fill-timing-frozen fill-timing-eco fill-timing-selftest fill-estimates
+.PHONY: fill-timing fill-timing-frozen fill-timing-eco fill-timing-selftest fill-estimates fill-cause fill-cause-selftest
 
 fill-timing: fill-timing-frozen fill-timing-eco
 
@@ -389,6 +389,37 @@ fill-estimates:
 	grep -h -A13 "^Sign-off's worst" $(FILL_TIMING)/$(TOP)_signoff.txt $(FILL_TIMING)/$(TOP)_eco_signoff.txt; \
 	grep -h 'FAIL.*sign-off' $(FILL_TIMING)/$(TOP)_signoff.txt $(FILL_TIMING)/$(TOP)_eco_signoff.txt; \
 	exit $$status
+
+# Where the ECO's listed setup loss goes: the endpoints that the check
+# names at the slow corner in func, each split into its launch clock, data
+# path and required time without and with the fill (a report, after
+# fill-timing-eco). fill-cause-selftest feeds it a table short of an
+# endpoint.
+FILL_CAUSE := $(FILL_TIMING)/cause
+
+fill-cause:
+	@mkdir -p $(FILL_CAUSE)
+	grep '^fill_timing: FAIL func slow setup' $(FILL_TIMING)/$(TOP)_eco.txt | awk '{ print $$6 }' \
+	    > $(FILL_CAUSE)/endpoints.txt
+	@test -s $(FILL_CAUSE)/endpoints.txt || { echo "fill-cause: FAIL no endpoint listed"; exit 1; }
+	for wires in nofill fill; do \
+	    FLOW_THREADS=$(CHECK_THREADS) FILL_DB=$(FILL_DB_eco) FILL_SPEF=$$( [ $$wires = fill ] && \
+	        echo $(FILL_SPEF_eco_fill) || echo $(FILL_SPEF_eco_nofill) ) FILL_MODE=func FILL_CORNER=slow \
+	        FILL_ENDPOINTS=$(FILL_CAUSE)/endpoints.txt FILL_OUT=$(FILL_CAUSE)/$$wires.tsv \
+	        $(LAYOUT) $(FILL_CAUSE)/$$wires.log flow/fill_cause.tcl || exit 1; \
+	done
+	python3 scripts/fill_cause.py --without $(FILL_CAUSE)/nofill.tsv --with $(FILL_CAUSE)/fill.tsv \
+	    --label "$(TOP)_eco, func, slow_1p08V_125C" > $(FILL_CAUSE)/$(TOP)_eco.txt; \
+	    status=$$?; cat $(FILL_CAUSE)/$(TOP)_eco.txt; exit $$status
+
+fill-cause-selftest:
+	@mkdir -p $(FILL_CAUSE)/bad
+	sed '$$d' $(FILL_CAUSE)/fill.tsv > $(FILL_CAUSE)/bad/fill.tsv
+	tests/expect_failure.sh fill-cause-selftest 'fill_cause: FAIL the tables differ in 1 endpoints' \
+	    python3 scripts/fill_cause.py --without $(FILL_CAUSE)/nofill.tsv --with $(FILL_CAUSE)/bad/fill.tsv
+	awk -F '\t' -v OFS='\t' 'NR == 2 { $$2 -= 0.010 } { print }' $(FILL_CAUSE)/fill.tsv > $(FILL_CAUSE)/bad/sum.tsv
+	tests/expect_failure.sh fill-cause-selftest 'fill_cause: FAIL .* but required and arrival give' \
+	    python3 scripts/fill_cause.py --without $(FILL_CAUSE)/nofill.tsv --with $(FILL_CAUSE)/bad/sum.tsv
 
 # A copy of the frozen design's tables in which fill costs one setup
 # endpoint 20 ps and turns the worst setup slack negative, one with a table

@@ -266,6 +266,28 @@ keep-outs that would hold them below 10 ps cost the ECO's Metal4 its 25%
 in a window (section 3), so the miss stands in ``signoff/pending``
 (``fill_timing_eco``) and the check fails in every run.
 
+Where the ECO's loss goes was measured afterwards (``make fill-cause``, on
+the build of the clean-checkout run of commit ``8b3e628``;
+``runs/fill_cause_onagadori_dsp_eco.txt``). The worst setup path to each
+of the 423 endpoints was timed again without and with the fill, by the
+same extraction and timer at the slow corner, and each change of slack was
+split into the launch clock's arrival, the data path's delay and the
+required time. Summed over the endpoints, the fill costs 11.67 ns of
+slack: the data paths 14.61 ns and the launch clocks 1.54 ns, while the
+capture clocks arrive 4.45 ns later and give that back. The loss is
+therefore in the data wires, not in the clock tree. 239 of the endpoints
+(8.34 ns of the loss) began 0.25 to 0.5 ns from failing, where the ECO
+keeps fill off the wire's own layer only; 183 (3.11 ns) began within
+0.25 ns, where the layers next to the wire are kept clear as well; one
+began at +0.514 ns, outside every keep-out, and lost the most
+(``u_core.i_q[371]``, 225.5 ps, 201 ps of it in its data path). The cause
+is the fill above and below the data wires of the band from 0.25 to
+0.5 ns, which the frozen design keeps clear and the ECO does not. Not
+tried: keeping the layers next to the wire clear for the data nets of that
+band only, without their clock branches, which gain from the fill, to see
+whether Metal4's window then holds 25%; that needs a new ECO fill and a new
+whole sign-off of the ECO.
+
 5 Not done
 ==========
 
