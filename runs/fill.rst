@@ -282,11 +282,27 @@ keeps fill off the wire's own layer only; 183 (3.11 ns) began within
 began at +0.514 ns, outside every keep-out, and lost the most
 (``u_core.i_q[371]``, 225.5 ps, 201 ps of it in its data path). The cause
 is the fill above and below the data wires of the band from 0.25 to
-0.5 ns, which the frozen design keeps clear and the ECO does not. Not
-tried: keeping the layers next to the wire clear for the data nets of that
-band only, without their clock branches, which gain from the fill, to see
-whether Metal4's window then holds 25%; that needs a new ECO fill and a new
-whole sign-off of the ECO.
+0.5 ns, which the frozen design keeps clear and the ECO does not.
+
+Keeping the layers next to the wire clear for the data nets alone, without
+their clock branches (which gain from the fill), was then tried on the
+same build: ``scripts/fill_keepout.py --stack-data-setup`` with the ECO's
+other options, the fill stage into a scratch folder and ``make
+density-windows``' script on the result. No reach held every window:
+
+============ ============== ====================== ======================
+Data reach   Nets with the  Least Metal4 window    Least Metal3 window
+             layers next to
+============ ============== ====================== ======================
+(release)    7,317          25.08                  25.46
+0.35 ns      11,561         24.64                  25.11
+0.45 ns      15,647         24.14                  24.77
+0.55 ns      19,403         23.57                  24.34
+============ ============== ====================== ======================
+
+The window at x 800 to 1,600 um, y 400 to 1,200 um binds in each, so the
+trade of section 3 stands and the miss stays listed. The trials' timing
+was not measured, since none could be released.
 
 5 Not done
 ==========

@@ -1,7 +1,8 @@
 #==============================================================================
 # fill_keepout.py : fill keep-outs around the wires of near-critical paths
 #==============================================================================
-# python3 scripts/fill_keepout.py --def ROUTED_DEF --same-layer UM --stack-setup NS --out FILE TABLE...
+# python3 scripts/fill_keepout.py --def ROUTED_DEF --same-layer UM --stack-setup NS
+#                                 [--stack-data-setup NS] --out FILE TABLE...
 # Each TABLE is one of flow/fill_timing.tcl's, made without fill and with
 # its nets. Every net on a path below the reach of its kind, and the clock
 # branches to the registers of such paths, gets a keep-out on its own layer,
@@ -27,6 +28,36 @@ STACK_REACH = {("hold", "typ"): 0.05, ("hold", "fast"): 0.05}
 # A rectangle is the wire grown by the design's margin on its own layer
 # (--same-layer) and the wire's outline on the layers above and below. The
 # fill keeps its 0.42 um spacing beyond them.
+#
+# --stack-data-setup extends the layers-next-to rule to the data nets of
+# setup paths within a wider reach, without their clock branches (the nets
+# that the routed DEF marks USE CLOCK), since the fill's capacitance on a
+# clock branch can help a path as well as hurt it.
+
+
+def clock_nets(path):
+    names = set()
+    section = False
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            stripped = line.strip()
+            if stripped.startswith("NETS "):
+                section = True
+                continue
+            if stripped.startswith("END NETS"):
+                break
+            if not section:
+                continue
+            if stripped.startswith("- "):
+                current = stripped.split()[1].replace("\\", "")
+            if current is not None and "+ USE CLOCK" in stripped:
+                names.add(current)
+            if stripped.endswith(";"):
+                current = None
+    if not names:
+        raise ValueError("%s: no net with USE CLOCK" % path)
+    return names
 
 
 def main():
@@ -34,6 +65,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--same-layer", type=float, required=True)
     parser.add_argument("--stack-setup", type=float, required=True)
+    parser.add_argument("--stack-data-setup", type=float, default=None)
     parser.add_argument("--out", required=True)
     parser.add_argument("tables", nargs="+")
     arguments = parser.parse_args()
@@ -41,6 +73,8 @@ def main():
 
     nets = set()
     stacked = set()
+    data_stacked = set()
+    data_reach = arguments.stack_data_setup
     endpoints = 0
     for path in arguments.tables:
         corner = os.path.basename(path)[:-4].split("_")[-1]
@@ -54,10 +88,22 @@ def main():
                 endpoints += 1
             if slack < STACK_REACH.get((kind, corner), -1e9):
                 stacked.update(path_nets)
+            if data_reach is not None and (kind, corner) == ("setup", "slow") and slack < data_reach:
+                data_stacked.update(path_nets)
         for late, early, net_names in table[2]:
             for reach, chosen in ((REACH, nets), (STACK_REACH, stacked)):
                 if late < reach.get(("setup", corner), -1e9) or early < reach.get(("hold", corner), -1e9):
                     chosen.update(net_names)
+            if data_reach is not None and corner == "slow" and late < data_reach:
+                data_stacked.add(net_names[0])
+    if data_reach is not None:
+        try:
+            data_stacked -= clock_nets(arguments.def_path)
+        except (OSError, ValueError) as error:
+            print("fill_keepout: FAIL %s" % error)
+            return 1
+        nets |= data_stacked
+        stacked |= data_stacked
 
     wires, _ = def_geometry(arguments.def_path, nets)
     rectangles = 0
