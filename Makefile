@@ -213,7 +213,7 @@ early: $(FLOW)/5_place.odb
 	    signoff run signoff/$(TOP).toml --early $(FLOW)/5_place.def; \
 	fi
 
-picture: doc/$(TOP)_routed.png
+picture: doc/$(TOP)_routed.png doc/$(TOP)_filled_metal4.png
 
 # Drawn large so that the cells show, then reduced to a small palette by
 # ImageMagick (Debian's imagemagick; /usr/bin ahead of any other convert)
@@ -222,6 +222,13 @@ doc/$(TOP)_routed.png: $(FLOW)/10_final.odb flow/picture.tcl
 	PICTURE=$(FLOW)/reports/routed_large.png PICTURE_DEF=$(FLOW)/10_final.def QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	/usr/bin/convert $(FLOW)/reports/routed_large.png -resize 640x -colors 32 PNG8:$@
+
+# Metal4 alone with its fill, where the least density window lies
+doc/$(TOP)_filled_metal4.png: $(FLOW)/11_fill.odb flow/picture.tcl
+	mkdir -p doc $(FLOW)/reports
+	PICTURE=$(FLOW)/reports/filled_metal4_large.png PICTURE_DEF=$(FLOW)/11_fill.def PICTURE_LAYER=Metal4 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture_fill.log 2>&1
+	/usr/bin/convert $(FLOW)/reports/filled_metal4_large.png -resize 640x -colors 32 PNG8:$@
 
 check: $(FLOW)/5_place.odb
 	FLOW_THREADS=$(CHECK_THREADS) $(LAYOUT) $(LOGS)/check_floorplan.log flow/check_floorplan.tcl

@@ -13,8 +13,10 @@ Both designs are filled after their last routed stage, the frozen design
 from ``10_final`` and the ECO from ``eco_final``, so that no routing or ECO
 step has to work round fill. No cell, net, wire or via changes, and the
 netlists stay those of release 1.1. For each design ``make`` runs these
-steps, and every figure below comes from the clean-checkout run of commit
-``c4dfc75`` unless it names another run.
+steps, and every figure below comes from the clean-checkout runs of commits
+``c4dfc75`` and ``8b3e628``, which gave the same fill, tables and slacks
+line for line (``runs/release12_signoff.txt``), unless it names another
+run.
 
 1. The design without fill is timed in each mode at each corner
    (``flow/fill_timing.tcl``), and ``scripts/fill_keepout.py`` turns the
@@ -43,6 +45,13 @@ Metal5     770,083 (21.01%)     704,199 (19.22%)
 TopMetal1  426,000 (11.63%)     404,525 (11.04%)
 TopMetal2  none                 none
 ========== ==================== ====================
+
+.. image:: ../doc/onagadori_dsp_filled_metal4.png
+   :width: 640
+
+Metal4 of the filled frozen design, wires and fill in one colour (``make
+picture``, drawn from the filled DEF of the clean-checkout run of commit
+``8b3e628``); no fill lies in the SRAM outlines.
 
 2 Generator
 ===========
