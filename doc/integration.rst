@@ -246,7 +246,9 @@ same figures in whole sign-off runs of both designs
 (``runs/release_signoff.txt``). The runs of release 1.1 rebuilt the frozen
 design's layout, netlists and views byte for byte again; its ECO, with a
 new repair, drops 0.083% and draws 41.1 mW in the same workload
-(``runs/release11_signoff.txt``).
+(``runs/release11_signoff.txt``). The whole sign-off runs of release 1.2,
+on the filled layouts, gave the same drop and power for both designs
+(0.081% and 0.083% on VDD; ``runs/release12_signoff.txt``).
 
 7 ECO build
 ===========

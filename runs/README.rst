@@ -43,12 +43,20 @@ f9c11b6    2         release 1.1: clean  +0.109  0         +0.026  2         0  
 f9c11b6    2 (ECO)   release 1.1: ECO,   +0.026  0         +0.039  --        0     1.69         ``release11_signoff.txt``,
                      sign-off, record,                                                          ``eco.rst`` (section 7),
                      release                                                                    ``worst_paths.rst``
-c4dfc75    2         release 1.2: clean  +0.109  0         +0.026  2         0     1.55         ``release12_signoff.txt``,
+c4dfc75    2         release 1.2: clean  +0.109  0         +0.026  2         0     1.55         ``release12_signoff.txt``
+                     checkout, filled                                                           (section 3)
+                     GDS, sign-off,
+                     record
+c4dfc75    2 (ECO)   release 1.2: ECO,   --      --        --      --        --    1.69         ``release12_signoff.txt``
+                     filled GDS; whole                                                          (section 3)
+                     run killed (out of
+                     memory)
+8b3e628    2         release 1.2: clean  +0.109  0         +0.026  2         0     1.55         ``release12_signoff.txt``,
                      checkout, filled                                                           ``fill.rst``,
                      GDS, sign-off,                                                             ``density.rst`` (section 5)
                      record, release
-c4dfc75    2 (ECO)   release 1.2: ECO,   --      --        --      --        --    1.69         ``release12_signoff.txt``,
-                     filled GDS; whole                                                          ``fill.rst``
-                     run killed (out of
-                     memory), run again
+8b3e628    2 (ECO)   release 1.2: ECO,   +0.026  0         +0.039  --        0     1.69         ``release12_signoff.txt``,
+                     filled GDS,                                                                ``fill.rst``,
+                     sign-off, record,                                                          ``fill_cause_onagadori_dsp_eco.txt``
+                     release
 ========== ========= =================== ======= ========= ======= ========= ===== ============ =============================

@@ -123,13 +123,15 @@ was changed for it; the fill of release 1.2 brings both designs above 35%.
 
 From release 1.2 the block is handed off filled (``runs/fill.rst``), and
 ``make signoff`` runs the density variants on the filled GDS of both
-designs beside the whole sign-off runs, each with its own folder
+designs once the frozen design's whole sign-off has ended, beside the rest
+of the ECO's, each with its own folder
 (``build/signoff/density_onagadori_dsp`` and
 ``build/signoff/density_onagadori_dsp_eco``). The figures below come from
-the clean-checkout run of commit ``c4dfc75`` (``runs/release12_signoff.txt``);
+the clean-checkout runs of commits ``c4dfc75`` and ``8b3e628``, which gave
+the same figures (``runs/release12_signoff.txt``);
 ``runs/density12_onagadori_dsp.txt`` and ``runs/density12_onagadori_dsp_eco.txt``
-are the tables that ``make density-tables`` made from it. The main rules of
-the deck passed in both runs, with the fill in, and the figures of the
+are the tables that ``make density-tables`` made from them. The main rules of
+the deck passed in every run, with the fill in, and the figures of the
 frozen design equal those of a trial on the working build.
 
 5.2 Results

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. worst_paths.rst : worst routed paths of both designs at release 1.1
+.. worst_paths.rst : worst routed paths of both designs at releases 1.1 and 1.2
 .. ============================================================================
 
 ==============================
@@ -15,7 +15,9 @@ worst-paths`` (``scripts/worst_paths.py``) made from the path reports of
 the two whole sign-off runs with ``--record`` of release 1.1
 (``runs/release11_signoff.txt``), whose output folders were copied when
 the run ended, before the release bars' run of the same build emptied
-them. Each gives the five worst setup paths
+them. The whole runs with ``--record`` of release 1.2, on the filled
+layouts (``runs/release12_signoff.txt``), gave the same excerpts line for
+line, and the committed files are theirs. Each gives the five worst setup paths
 in ``func`` at the slow corner and the five worst hold paths at the fast
 corner (``func`` and ``shift``; a path that both modes read alike is given
 once), with start, end, clocks, the number of data stages, the three
