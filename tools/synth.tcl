@@ -2,9 +2,16 @@
 # synth.tcl : gatesyn synthesis of onagadori_dsp
 #==============================================================================
 # gatesyn tools/synth.tcl FILE_LIST SDC OUT_DIR THREADS
+#
+# A derivative sets SYNTH_TOP (its top), SYNTH_TECH_LEF (the updated kit's
+# technology LEF) and SYNTH_DONT_USE (a file of the updated kit's banned
+# cells, one a line); the block sets none of them.
 
 lassign $argv file_list sdc_file out_dir threads
 set top onagadori_dsp
+if {[info exists ::env(SYNTH_TOP)]} {
+    set top $::env(SYNTH_TOP)
+}
 file mkdir $out_dir
 
 #------------------------------------------------------------------------------
@@ -23,19 +30,34 @@ foreach sram $srams {
     read_liberty $kit/sg13g2_sram/lib/${sram}_$corner.lib
 }
 
-read_lef -tech $platform/lef/sg13g2_tech.lef
+set tech_lef $platform/lef/sg13g2_tech.lef
+if {[info exists ::env(SYNTH_TECH_LEF)]} {
+    set tech_lef $::env(SYNTH_TECH_LEF)
+}
+read_lef -tech $tech_lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 foreach sram $srams {
     read_lef $kit/sg13g2_sram/lef/$sram.lef
 }
 
 # Clock gates stay as instantiated and scan twins are placed later, so
-# synthesis maps onto plain reset flops only.
-set_dont_use {
+# synthesis maps onto plain reset flops only. A derivative adds the updated
+# kit's banned cells, in the same one list.
+set dont_use {
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
     sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
     sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
 }
+if {[info exists ::env(SYNTH_DONT_USE)]} {
+    set handle [open $::env(SYNTH_DONT_USE)]
+    set banned [lsearch -all -inline -not [split [string trim [read $handle]] "\n"] ""]
+    close $handle
+    if {![llength $banned]} {
+        error "synth.tcl: $::env(SYNTH_DONT_USE) names no cell"
+    }
+    lappend dont_use {*}$banned
+}
+set_dont_use $dont_use
 
 #------------------------------------------------------------------------------
 # Settings
