@@ -82,7 +82,12 @@ module onagadori_tb;
   wire         sts_err;
   wire  [9:0]  scan_out;
 
-  onagadori_dsp dut (
+  // The design under test is the block, or a derivative named by its design
+  // file's bench define ONAGADORI_DUT, with the same ports
+`ifndef ONAGADORI_DUT
+`define ONAGADORI_DUT onagadori_dsp
+`endif
+  `ONAGADORI_DUT dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .host_clk       (host_clk),
@@ -605,6 +610,7 @@ module onagadori_tb;
       fail($sformatf("%s: STATUS %08h lacks the identifier %04h", what, status, STATUS_ID));
     if (lanes_seen == 0) begin
       lanes_seen = int'(status[15:12]);
+      $display("STATUS reports LANES %0d", lanes_seen);
       if (lanes_seen < 1 || lanes_seen > 6)
         fail($sformatf("%s: STATUS %08h gives LANES %0d, outside 1 to 6", what, status, lanes_seen));
     end
@@ -754,10 +760,17 @@ module onagadori_tb;
   logic [31:0] case_expect_out1  [STREAM_LIMIT];
   logic [31:0] case_expect_mbox  [STREAM_LIMIT];
 
+  // The cases of the block, or those that a derivative's design file names by
+  // the bench define ONAGADORI_CASES, built for the LANES that it reports
+`ifndef ONAGADORI_CASES
+`define ONAGADORI_CASES "tests/cases/"
+`endif
+  localparam string CASES_FOLDER = `ONAGADORI_CASES;
+
   function automatic string case_file(string name, string file);
     int handle;
     string path;
-    path   = {"tests/cases/", name, "/", file};
+    path   = {CASES_FOLDER, name, "/", file};
     handle = $fopen(path, "r");
     if (handle == 0) fail({"cannot read ", path});
     else $fclose(handle);
