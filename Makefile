@@ -4,10 +4,36 @@
 
 include tools/tools.mk
 
+# The design that the flow builds: the block (DESIGN=base) or the four-lane
+# derivative onagadori_dsp_l4 (DESIGN=l4), which is built from synthesis on
+# the updated kit (make eco-kit): its banned cells are never used, and its
+# technology LEF and wire RC are read in every stage.
+DESIGN ?= base
+
+ifeq ($(DESIGN),base)
 TOP      := onagadori_dsp
 RTL_LIST ?= rtl/files.f
-SDC      := constraints/onagadori_dsp.sdc
 FLOW     := build/flow
+KIT_FILES :=
+SUFFIX   :=
+else ifeq ($(DESIGN),l4)
+TOP      := onagadori_dsp_l4
+RTL_LIST := rtl/files_l4.f
+FLOW     := build/l4
+SUFFIX   := _l4
+UPDATED_KIT := build/eco/kit
+KIT_FILES := $(UPDATED_KIT)/dont_use.txt $(UPDATED_KIT)/sg13g2_tech.lef $(UPDATED_KIT)/setRC.tcl \
+             $(UPDATED_KIT)/rcx_patterns.rules
+export SYNTH_TOP      := $(TOP)
+export SYNTH_TECH_LEF := $(UPDATED_KIT)/sg13g2_tech.lef
+export SYNTH_DONT_USE := $(UPDATED_KIT)/dont_use.txt
+export FLOW_TOP       := $(TOP)
+export FLOW_KIT       := $(UPDATED_KIT)
+else
+$(error DESIGN is base or l4, not $(DESIGN))
+endif
+
+SDC      := constraints/onagadori_dsp.sdc
 STAMPS   := $(FLOW)/stamps
 LOGS     := $(FLOW)/logs
 NETLIST  := $(FLOW)/synth/$(TOP).v
@@ -18,7 +44,7 @@ export FLOW_THREADS  := $(THREADS)
 export FLOW_SDC      := $(SDC)
 export FLOW_NETLIST  := $(NETLIST)
 
-LAYOUT_COMMON := flow/setup.tcl $(SDC)
+LAYOUT_COMMON := flow/setup.tcl $(SDC) $(KIT_FILES)
 
 # Threads of the own checks and of CI's parts run side by side
 CHECK_THREADS := 2
@@ -37,8 +63,13 @@ all: place
 #------------------------------------------------------------------------------
 synth: $(NETLIST)
 
-$(STAMPS)/synth: FORCE
-	@flow/stamp.sh $@ --list $(RTL_LIST) tools/synth.tcl $(SDC)
+$(STAMPS)/synth: $(KIT_FILES) FORCE
+	@flow/stamp.sh $@ --list $(RTL_LIST) tools/synth.tcl $(SDC) $(KIT_FILES)
+
+# The updated kit's files come from one run of its generator (eco/eco.mk)
+ifneq ($(KIT_FILES),)
+$(filter-out %/dont_use.txt,$(KIT_FILES)): $(UPDATED_KIT)/dont_use.txt ;
+endif
 
 $(NETLIST): $(STAMPS)/synth
 	mkdir -p $(FLOW)/synth
@@ -66,7 +97,7 @@ final:     $(FLOW)/10_final.odb
 gds:       $(GDS)
 
 $(STAMPS)/floorplan: $(NETLIST) FORCE
-	@flow/stamp.sh $@ $(LAYOUT_COMMON) flow/floorplan.tcl flow/pin_order.txt $(NETLIST)
+	@flow/stamp.sh $@ $(LAYOUT_COMMON) flow/floorplan.tcl flow/srams_$(TOP).tcl flow/pin_order.txt $(NETLIST)
 
 $(STAMPS)/scan: $(FLOW)/1_floorplan.odb FORCE
 	@flow/stamp.sh $@ $(LAYOUT_COMMON) flow/scan.tcl $<
@@ -236,7 +267,7 @@ check: $(FLOW)/5_place.odb
 
 # Each committed bad case must make the check fail
 check_selftest: $(FLOW)/5_place.odb
-	FLOW_THREADS=$(CHECK_THREADS) LAYOUT="$(LAYOUT)" flow/check_selftest.sh tests/cases/floorplan_mutations.txt
+	FLOW_THREADS=$(CHECK_THREADS) LAYOUT="$(LAYOUT)" flow/check_selftest.sh tests/cases/floorplan_mutations$(SUFFIX).txt
 
 #------------------------------------------------------------------------------
 # Equivalence of the synthesized netlist with the RTL
@@ -283,7 +314,7 @@ include tools/sim.mk
 BENCH_THREADS := $(CHECK_THREADS)
 include tb/bench.mk
 
-CHECKS := build/checks
+CHECKS := build/checks$(SUFFIX)
 
 .PHONY: scan-sim scan-sim-selftest reset-sim reset-sim-selftest target-checks target-checks-selftest
 

@@ -9,7 +9,13 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
 set def   [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$::env(FLOW_DIR)/5_place.def"}]
 
-read_lef $platform/lef/sg13g2_tech.lef
+set top [expr {[info exists ::env(FLOW_TOP)] ? $::env(FLOW_TOP) : "onagadori_dsp"}]
+set tech_lef $platform/lef/sg13g2_tech.lef
+if {[info exists ::env(FLOW_KIT)]} {
+    set tech_lef $::env(FLOW_KIT)/sg13g2_tech.lef
+}
+
+read_lef $tech_lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 foreach sram $srams {
     read_lef $kit/sg13g2_sram/lef/$sram.lef
@@ -24,8 +30,6 @@ set dbu   [expr {double([$tech getDbUnitsPerMicron])}]
 # Targets
 #------------------------------------------------------------------------------
 set aspect          1.6
-set frozen_die      {2411.52 1519.56}
-set frozen_core     {2391.36 1496.88}
 set start_share     0.62
 set start_tolerance 0.01
 set utilization_min 0.615
@@ -38,19 +42,45 @@ set chain_count     10
 set pin_layers      {Metal2 Metal4}
 set top_layer       TopMetal1
 
-# Orientation, the edge that the pins face, and the core edges it is flush with
-set plan {
-    u_pm0   {R0   south {north}}
-    u_pm1   {R0   south {north}}
-    u_dm_x0 {R90  east  {north west}}
-    u_dm_x1 {R90  east  {west}}
-    u_dm_x2 {R90  east  {west}}
-    u_dm_y0 {R270 west  {north east}}
-    u_dm_y1 {R270 west  {east}}
-    u_dm_y2 {R270 west  {east}}
-    u_dm_x3 {MX   north {south}}
-    u_dm_y3 {MX   north {south}}
+# Each design's fixed outline, and each SRAM's orientation, the edge that
+# its pins face and the core edges it is flush with
+set designs {
+    onagadori_dsp {
+        die  {2411.52 1519.56}
+        core {2391.36 1496.88}
+        plan {
+            u_pm0   {R0   south {north}}
+            u_pm1   {R0   south {north}}
+            u_dm_x0 {R90  east  {north west}}
+            u_dm_x1 {R90  east  {west}}
+            u_dm_x2 {R90  east  {west}}
+            u_dm_y0 {R270 west  {north east}}
+            u_dm_y1 {R270 west  {east}}
+            u_dm_y2 {R270 west  {east}}
+            u_dm_x3 {MX   north {south}}
+            u_dm_y3 {MX   north {south}}
+        }
+    }
+    onagadori_dsp_l4 {
+        die  {2654.40 1666.98}
+        core {2634.24 1644.30}
+        plan {
+            u_dm_x0 {R0   south {north west}}
+            u_pm0   {R0   south {north}}
+            u_pm1   {R0   south {north}}
+            u_dm_y0 {R0   south {north east}}
+            u_dm_x1 {R90  east  {west}}
+            u_dm_x2 {R90  east  {west}}
+            u_dm_y1 {R270 west  {east}}
+            u_dm_y2 {R270 west  {east}}
+            u_dm_x3 {MX   north {south west}}
+            u_dm_y3 {MX   north {south east}}
+        }
+    }
 }
+set frozen_die  [dict get $designs $top die]
+set frozen_core [dict get $designs $top core]
+set plan        [dict get $designs $top plan]
 
 #------------------------------------------------------------------------------
 # Results

@@ -233,7 +233,7 @@ foreach mode {func shift} {
     foreach corner {slow fast} {
         foreach {check side} {setup max hold min} {
             set slack [worst_slack -$side -scene ${mode}_$corner]
-            set key "onagadori_dsp:slack:$check/$mode/[dict get $corner_names $corner]"
+            set key "$top:slack:$check/$mode/[dict get $corner_names $corner]"
             set listed 0
             foreach row $pending {
                 if {[string match $row $key]} {

@@ -11,7 +11,7 @@ set ::flow_input $::env(FLOW_DIR)/$stage.odb
 source flow/setup.tcl
 
 set root $results/$stage
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $rc_rules
 write_spef $root.spef
 
 # Each corner's copy scales every capacitance, coupling included

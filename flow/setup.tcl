@@ -5,6 +5,9 @@
 # database (.odb) of the stage before.
 
 set top     onagadori_dsp
+if {[info exists ::env(FLOW_TOP)]} {
+    set top $::env(FLOW_TOP)
+}
 # Cell views and technology are the flow platform's, which sign-off reads
 # too; its tech LEF names the via rules that the DEF cites. The SRAMs'
 # views come from the kit.
@@ -12,6 +15,21 @@ set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set srams   {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
 set results $::env(FLOW_DIR)
+
+# A design built on the updated kit takes its technology LEF, wire RC and
+# extraction rules from the kit's folder, and never its banned cells
+set tech_lef $platform/lef/sg13g2_tech.lef
+set wire_rc  $platform/setRC.tcl
+set rc_rules $platform/rcx_patterns.rules
+set banned   {}
+if {[info exists ::env(FLOW_KIT)]} {
+    set tech_lef $::env(FLOW_KIT)/sg13g2_tech.lef
+    set wire_rc  $::env(FLOW_KIT)/setRC.tcl
+    set rc_rules $::env(FLOW_KIT)/rcx_patterns.rules
+    set handle [open $::env(FLOW_KIT)/dont_use.txt]
+    set banned [lsearch -all -inline -not [split [string trim [read $handle]] "\n"] ""]
+    close $handle
+}
 
 set_thread_count $::env(FLOW_THREADS)
 
@@ -51,7 +69,7 @@ dict for {corner views} $corner_views {
 if {[file extension $::flow_input] eq ".odb"} {
     read_db $::flow_input
 } else {
-    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $tech_lef
     read_lef $platform/lef/sg13g2_stdcell.lef
     foreach sram $srams {
         read_lef $kit/sg13g2_sram/lef/$sram.lef
@@ -95,11 +113,11 @@ dict for {corner views} $corner_views {
 #------------------------------------------------------------------------------
 # Wires
 #------------------------------------------------------------------------------
-source $platform/setRC.tcl
+source $wire_rc
 
 # The estimates follow sign-off's capacitance corner by corner, from the
 # platform's own values
-set handle [open $platform/setRC.tcl]
+set handle [open $wire_rc]
 foreach line [split [read $handle] "\n"] {
     if {[regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*-capacitance)\s+(\S+)(.*)$} $line -> command before value after]} {
         dict for {corner factor} $rc_scale {
@@ -123,6 +141,9 @@ if {[llength [[ord::get_db_block] getTrackGrids]]} {
 set_dont_use {
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
     sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+}
+if {[llength $banned]} {
+    set_dont_use $banned
 }
 
 # The kit update replaces drive-1 inverters and buffers with drive-2 cells
