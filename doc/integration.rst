@@ -344,9 +344,11 @@ TopMetal2    0.00         0.00         25 to 70     the chip's layer (TM2.c)
 Every window rule passes in both designs; the least window of Metal2 to
 Metal5 is 27.45% in the frozen design and 25.08% in the ECO
 (``runs/density.rst``, section 5). The global misses are chip-wide rules:
-the chip meets them when its own area is filled denser. No fill may lie
-inside the SRAM outlines (25.6% of the die, with no Metal5 of their own),
-which keeps Metal5 below 35% in both designs; in the ECO the fill kept away
+the chip meets them when its own area is filled denser. The block keeps
+fill out of the SRAM outlines (25.6% of the die, with no Metal5 of their
+own), which keeps Metal5 below 35% in both designs. That keep-out is the
+block's own, since the SRAMs' datasheets and abstracts limit them to
+Metal1 to Metal4. In the ECO the fill kept away
 from its 18,045 near-critical nets leaves Metal2 and Metal3 0.6 and 0.7
 points short. With the block taking a share ``b`` of the chip, the rest
 of the chip needs (35 - 31.06 ``b``)/(1 - ``b``) percent of Metal5, 36.7%

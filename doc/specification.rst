@@ -28,6 +28,8 @@ MAC units and the width of a vector (16 x ``LANES`` bits). The core performs
 2 x ``LANES`` multiply-accumulates per cycle in the filter loop. ``LANES``
 is 2 as built, set from the first synthesis to bring the synthesized cell
 count nearest 100,000 (section 11).
+The derivative ``onagadori_dsp_l4`` is the same RTL at ``LANES`` = 4,
+implemented on the updated kit (section 13).
 
 2 Block diagram and data flow
 =============================
@@ -407,3 +409,88 @@ unknown (run record ``runs/four_state_bench.rst``). Fetch now parks behind
 them brings (commit ``0a44767``). The change keeps the pipeline and the
 architecture, and the design was synthesized, proved equal and laid out
 again inside the frozen outline.
+
+13 Four-lane derivative
+=======================
+
+13.1 Design
+-----------
+
+``onagadori_dsp_l4`` is the block's RTL with ``LANES`` = 4: two MAC units
+of four 16-bit lanes, eight multiply-accumulates per cycle in the filter
+loop, fed by two 64-bit vector loads. Its top ``rtl/onagadori_dsp_l4.sv``
+is generated from the block's top by ``scripts/derive_top.py`` with
+another module name and another default of ``LANES``, so ports, pin order
+and every instance name below the top are the block's. Its design file is
+``designs/onagadori_dsp_l4.json``, and its cases in ``tests/cases_l4`` are
+built from the block's case sources at ``LANES`` = 4.
+
+The derivative is a new implementation on the updated kit of section 10.
+The banned cells are left out of synthesis and of every layout stage, and
+the raised wire capacitance is read by synthesis, by the flow's wire
+estimates and extraction, and by sign-off's extraction, all from the files
+that ``eco/kit.py`` generates.
+
+13.2 Size and outline
+---------------------
+
+The first synthesis on the updated kit gave the figures below (commit
+``4b92b04``, ``make DESIGN=l4 synth``).
+
+=============================== =================
+Figure                          Value
+=============================== =================
+cells                           118,327
+registers                       12,097
+cell area                       1.748 mm2
+SRAM area                       0.938 mm2
+limit on cells                  243,000
+=============================== =================
+
+The outline follows the rule of section 9.1: 62% of 2.686 mm2 at 1.6:1
+gives a core of 2,634.24 x 1,644.30 um (435 rows of 5,488 sites) inside a
+die of 2,654.40 x 1,666.98 um, 4.425 mm2 against the band of 4.10 to
+4.62 mm2. The floorplan script holds these figures, and the floorplan
+check holds the outline to them and the synthesized cells and SRAMs to
+62% of the core within one point.
+
+13.3 Macro placement
+--------------------
+
+The 2,634 um core is wide enough for the plan's first arrangement, whose
+north row needs 2,522 um. The SRAMs are placed as the table below gives.
+
+============================ ============================== ================= ==============
+Place                        Instances                      Orientation       Pins face
+============================ ============================== ================= ==============
+north edge, west corner      ``u_dm_x0``                    R0                south
+north edge, centre           ``u_pm0``, ``u_pm1``           R0                south
+north edge, east corner      ``u_dm_y0``                    R0                south
+west edge, between corners   ``u_dm_x1``, ``u_dm_x2``       R90               east
+east edge, between corners   ``u_dm_y1``, ``u_dm_y2``       R270              west
+south edge, west corner      ``u_dm_x3``                    MX                north
+south edge, east corner      ``u_dm_y3``                    MX                north
+============================ ============================== ================= ==============
+
+Macros are flush with the core edge. The program banks stand 40 um apart
+in the middle of the north row, 96.0 um from the corner banks. On each
+side edge the two turned banks stand 40 um apart, and the height left over
+is shared by the two channels that face the corner banks' pins, 194.2 um
+each. The 234 ports are placed in the order of section 9.3 from 446.7 to
+2,207.7 um along the south edge, 7.49 um apart, on Metal2 and Metal4.
+The power grid is that of section 9.4.
+
+13.4 Throughput
+---------------
+
+The filter kernel of the instruction set specification, section 8, runs
+unchanged at ``LANES`` = 4. A pass of the inner loop is four pairs, so a
+sample block is loaded 8 cycles and a coefficient vector 11 cycles ahead
+of its first use, against the load latency of 4. The workload measures
+7.9896 MAC lane operations per cycle in the inner loop, a
+``mac_efficiency`` of 0.9987 against the limit of 0.99.
+
+A load issued in cycle *t* is usable by its paired MAC in cycle *t* + 4 at
+every ``LANES``, absent a bank conflict (section 3). The core's unit bench
+runs a loop that reads every load exactly four cycles after its issue and
+counts the loop's cycles with ``mcycle`` at ``LANES`` = 2 and 4.

@@ -180,10 +180,15 @@ their least windows were not computed. Nothing is too dense.
 - TM2.c, both designs, 0.00%: TopMetal2 belongs to the chip (block
   specification, section 9.4), and the block draws neither wires nor fill
   on it.
-- M5.j, both designs, 32.92% and 31.06%: no fill may lie inside the ten
-  SRAM outlines, which cover 25.6% of the die and hold no Metal5 of their
-  own. Without the keep-outs around near-critical wires the frozen design
-  reached 32.95%, so the SRAM outlines alone keep Metal5 below 35%.
+- M5.j, both designs, 32.92% and 31.06%: the project keeps fill out of the
+  ten SRAM outlines, which cover 25.6% of the die and hold no Metal5 of
+  their own. Without the keep-outs around near-critical wires the frozen
+  design reached 32.95%, so the SRAM keep-out alone holds Metal5 below
+  35%. That keep-out is not the kit's: the SRAMs' datasheets give their
+  metal usage as up to Metal4, their abstracts obstruct Metal1 to Metal4
+  only, and nothing in their documentation forbids metal above them. The
+  base designs keep their release 1.2 fill, and the derivative fills Metal5
+  and TopMetal1 over its SRAMs.
 - M2.j and M3.j, ECO only, 34.40% and 34.31%: the ECO keeps fill away from
   the wires of its 18,045 near-critical nets, which fill would cost up to
   240 ps (``runs/fill.rst``, section 3). The frozen design, with 1,348 such
