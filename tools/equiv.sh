@@ -8,7 +8,7 @@ list=$1
 netlist=$2
 stages=$3
 scan=${5:-}
-top=onagadori_dsp
+top=${FLOW_TOP:-onagadori_dsp}
 threads=${FLOW_THREADS:-4}
 
 # eqcheck refuses paths through a symbolic link and inputs in its working

@@ -2,7 +2,7 @@
 # sim.mk : simulator commands of the project's own checks
 #==============================================================================
 
-# $(RTL_SIMULATE) LOG TOP SOURCE... [+PLUSARG...]
+# $(RTL_SIMULATE) LOG TOP SOURCE... [+PLUSARG...] [--define NAME=VALUE] [--parameter NAME=VALUE]
 RTL_SIMULATE  = tools/simulate.sh rtl
 
 # $(GATE_SIMULATE) LOG TOP SOURCE... [+PLUSARG...]

@@ -2,7 +2,8 @@
 #==============================================================================
 # simulate.sh : one four-state simulation in poppy
 #==============================================================================
-# simulate.sh rtl|gates LOG TOP SOURCE... [+PLUSARG...]
+# simulate.sh rtl|gates LOG TOP SOURCE... [+PLUSARG...] [--define NAME=VALUE]
+#             [--parameter NAME=VALUE]
 set -uo pipefail
 kind=$1
 log=$2
@@ -27,12 +28,15 @@ case $kind in
     *)     echo "simulate.sh: kind $kind is neither rtl nor gates"; exit 2 ;;
 esac
 
-# File lists go in with -f, everything else as given
+# File lists go in with -f, defines and parameters of the top in poppy's
+# own options, everything else as given
 sources=()
-for item in "$@"; do
-    case $item in
-        *.f) sources+=(-f "$item") ;;
-        *)   sources+=("$item") ;;
+while [ $# -gt 0 ]; do
+    case $1 in
+        --define)    sources+=("+define+${2:?--define needs NAME=VALUE}"); shift 2 ;;
+        --parameter) sources+=(-G "${2:?--parameter needs NAME=VALUE}"); shift 2 ;;
+        *.f) sources+=(-f "$1"); shift ;;
+        *)   sources+=("$1"); shift ;;
     esac
 done
 
