@@ -324,29 +324,40 @@ CHECKS := build/checks$(SUFFIX)
 SCAN_NETLIST ?= $(FLOW)/5_place.v
 SCAN_REPORT  ?= $(FLOW)/reports/scan_chains.txt
 
-scan-sim: $(FLOW)/5_place.odb
-	FLOW_THREADS=$(CHECK_THREADS) GATE_SIMULATE="$(GATE_SIMULATE)" python3 scripts/scan_sim.py \
-	    --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) --work $(CHECKS)/scan
+SCAN_RUN = env FLOW_THREADS=$(CHECK_THREADS) GATE_SIMULATE="$(GATE_SIMULATE)" python3 scripts/scan_sim.py \
+    --dut $(TOP) --report $(SCAN_REPORT)
 
+scan-sim: $(FLOW)/5_place.odb
+	$(SCAN_RUN) --lanes $(DESIGN_LANES) --netlist $(SCAN_NETLIST) --work $(CHECKS)/scan
+
+# Two chains' links swapped, and the netlist held to the other design's
+# LANES
 scan-sim-selftest: $(FLOW)/5_place.odb
 	mkdir -p $(CHECKS)/scan_bad
 	python3 tests/scan/swap_links.py $(SCAN_NETLIST) $(SCAN_REPORT) $(CHECKS)/scan_bad/swapped.v
 	tests/expect_failure.sh scan-sim-selftest 'FAIL chain (1|2):' \
-	    env FLOW_THREADS=$(CHECK_THREADS) GATE_SIMULATE="$(GATE_SIMULATE)" python3 scripts/scan_sim.py \
-	    --netlist $(CHECKS)/scan_bad/swapped.v --report $(SCAN_REPORT) --work $(CHECKS)/scan_bad
+	    $(SCAN_RUN) --lanes $(DESIGN_LANES) --netlist $(CHECKS)/scan_bad/swapped.v --work $(CHECKS)/scan_bad
+	tests/expect_failure.sh scan-sim-selftest 'FAIL .* holds LANES $(DESIGN_LANES), expected $(OTHER_LANES)' \
+	    $(SCAN_RUN) --lanes $(OTHER_LANES) --netlist $(SCAN_NETLIST) --work $(CHECKS)/scan_bad
 
 #------------------------------------------------------------------------------
 # Four-state reset run of the RTL
 #------------------------------------------------------------------------------
+RESET_WORK := $(CHECKS)/reset
+RESET_RUN   = env FLOW_THREADS=$(CHECK_THREADS) RTL_SIMULATE="$(RTL_SIMULATE)" python3 scripts/reset_sim.py \
+              --files $(RTL_LIST) --dut $(TOP)
+
 reset-sim:
-	FLOW_THREADS=$(CHECK_THREADS) RTL_SIMULATE="$(RTL_SIMULATE)" python3 scripts/reset_sim.py --files $(RTL_LIST) --work $(CHECKS)/reset
+	$(RESET_RUN) --lanes $(DESIGN_LANES) --work $(RESET_WORK)
 
 RESET_FAULT := tests/cases/stream_in_ready_reset.patch
 
+# The fault, and the block held to the other design's LANES
 reset-sim-selftest:
 	tests/expect_failure.sh reset-sim-selftest 'FAIL aud_in[01]_ready is x' \
-	    env FLOW_THREADS=$(CHECK_THREADS) RTL_SIMULATE="$(RTL_SIMULATE)" python3 scripts/reset_sim.py --files $(RTL_LIST) \
-	    --work $(CHECKS)/reset_bad --fault $(RESET_FAULT)
+	    $(RESET_RUN) --lanes $(DESIGN_LANES) --work $(RESET_WORK)_bad --fault $(RESET_FAULT)
+	tests/expect_failure.sh reset-sim-selftest 'FAIL $(TOP) was elaborated with LANES $(DESIGN_LANES), expected $(OTHER_LANES)' \
+	    $(RESET_RUN) --lanes $(OTHER_LANES) --work $(RESET_WORK)_lanes
 
 #------------------------------------------------------------------------------
 # Fill against the keep-outs
@@ -507,45 +518,96 @@ target-checks-selftest:
 #==============================================================================
 # Unit benches, model self-test, CI and the whole sign-off
 #==============================================================================
-UNIT       := build/unit
+UNIT       := build/unit$(SUFFIX)
 UNIT_BENCH := alu branch_compare shift_alu muldiv mac_unit lsu async_fifo reset_control host_link core
 
-.PHONY: model-test unit ci ci-parts ci-bench ci-early ci-checks record release worst-paths density-tables density-windows signoff signoff-frozen signoff-frozen-density signoff-eco-files signoff-eco signoff-density signoff-eco-density signoff-eco-checks signoff-fill-checks signoff-checks release-frozen release-eco scan-sim-final target-checks-final $(UNIT_BENCH:%=unit-%)
+# The derivative runs the units that LANES sizes at its own LANES, and each
+# of their logs must print it. The block's runs keep each bench's default.
+UNIT_SIZED := shift_alu mac_unit lsu host_link core
+ifeq ($(DESIGN),l4)
+$(UNIT_SIZED:%=unit-%): UNIT_LANES        = $(DESIGN_LANES)
+$(UNIT_SIZED:%=unit-%): UNIT_EXPECT_LANES = $(DESIGN_LANES)
+endif
+
+.PHONY: model-test derive-check derive-check-selftest ci-derivative ci-design unit unit-selftest ci ci-parts ci-bench ci-early ci-checks record release worst-paths density-tables density-windows signoff signoff-frozen signoff-frozen-density signoff-eco-files signoff-eco signoff-density signoff-eco-density signoff-eco-checks signoff-fill-checks signoff-checks release-frozen release-eco scan-sim-final target-checks-final $(UNIT_BENCH:%=unit-%)
 
 # The reference model against typed-in answers, and the committed cases
 # against a fresh build of them
 model-test:
 	python3 tests/test_model.py
 	python3 model/build_cases.py --check
+	python3 model/build_cases.py --lanes 4 --out tests/cases_l4 --check
+
+# The derivative's top against a fresh one from the block's top, and a copy
+# with one line added
+DERIVE_TOP = python3 scripts/derive_top.py --lanes 4 --name onagadori_dsp_l4
+
+derive-check:
+	$(DERIVE_TOP) -o rtl/onagadori_dsp_l4.sv --check
+
+derive-check-selftest:
+	mkdir -p build/derive_bad
+	sed '$$a // added' rtl/onagadori_dsp_l4.sv > build/derive_bad/onagadori_dsp_l4.sv
+	tests/expect_failure.sh derive-check-selftest 'derive_top: FAIL .* differs' \
+	    $(DERIVE_TOP) -o build/derive_bad/onagadori_dsp_l4.sv --check
 
 unit: $(UNIT_BENCH:%=unit-%)
 
+# The core's programs, and the cases built for this design's LANES
+CORE_SUITE := tests/cases/core_unit/*.S \
+              $(addprefix tests/cases$(SUFFIX)/,isa loops pairing addressing fir loop_error conflicts audio host \
+                random1 random2)
+
 $(UNIT)/core_suite.hex: FORCE
 	mkdir -p $(UNIT)
-	python3 tests/cases/core_unit/build_suite.py -o $@ tests/cases/core_unit/*.S \
-	    $(addprefix tests/cases/,isa loops pairing addressing fir loop_error conflicts audio host random1 random2) \
-	    > $(UNIT)/core_suite.log
+	python3 tests/cases/core_unit/build_suite.py --lanes $(DESIGN_LANES) -o $@ $(CORE_SUITE) > $(UNIT)/core_suite.log
 
 unit-core: $(UNIT)/core_suite.hex
 unit-core: UNIT_ARGS := +suite=$(UNIT)/core_suite.hex +io_wait=25
 
+UNIT_LANES_CHECK = lanes=$$(grep -m 1 -oE '^LANES [0-9]+' $(UNIT)/$(@:unit-%=%).log | cut -d ' ' -f 2); \
+    [ "$$lanes" = "$(UNIT_EXPECT_LANES)" ] \
+    || { echo "$@: FAIL LANES $${lanes:-not printed}, expected $(UNIT_EXPECT_LANES)"; exit 1; }; \
+    echo "$@: LANES $$lanes"
+
 $(UNIT_BENCH:%=unit-%):
 	FLOW_THREADS=$(CHECK_THREADS) $(RTL_SIMULATE) $(UNIT)/$(@:unit-%=%).log tb_dsp_$(@:unit-%=%) $(RTL_LIST) \
-	    tb/unit/tb_dsp_$(@:unit-%=%).sv $(UNIT_ARGS) \
+	    tb/unit/tb_dsp_$(@:unit-%=%).sv $(UNIT_ARGS) $(if $(UNIT_LANES),--parameter LANES=$(UNIT_LANES)) \
 	    || { tail -n 20 $(UNIT)/$(@:unit-%=%).log; exit 1; }
 	@grep -E '^[0-9]+ passed, 0 failed' $(UNIT)/$(@:unit-%=%).log
+	@$(if $(UNIT_EXPECT_LANES),$(UNIT_LANES_CHECK))
+
+# A loop whose MACs read their loads three cycles after issue, a unit run
+# at the other design's LANES, and a case built for this design's LANES in
+# a suite of the other's
+LOAD_MAC_FAULT := tests/cases/load_mac_early.patch
+
+unit-selftest:
+	rm -rf $(UNIT)_bad
+	mkdir -p $(UNIT)_bad/copy/tests/cases/core_unit
+	cp tests/cases/core_unit/load_mac_loop.S $(UNIT)_bad/copy/tests/cases/core_unit/
+	patch --silent -p1 -d $(UNIT)_bad/copy -i $(CURDIR)/$(LOAD_MAC_FAULT)
+	tests/expect_failure.sh unit-selftest 'program 0: output 2 word 0 is .*, expected 0x0000007a' \
+	    $(MAKE) --no-print-directory unit-core UNIT=$(UNIT)_bad CORE_SUITE=$(UNIT)_bad/copy/tests/cases/core_unit/load_mac_loop.S
+	tests/expect_failure.sh unit-selftest 'unit-shift_alu: FAIL LANES $(OTHER_LANES), expected $(DESIGN_LANES)' \
+	    $(MAKE) --no-print-directory unit-shift_alu UNIT=$(UNIT)_bad UNIT_LANES=$(OTHER_LANES) \
+	    UNIT_EXPECT_LANES=$(DESIGN_LANES)
+	tests/expect_failure.sh unit-selftest 'was built for LANES $(DESIGN_LANES), not $(OTHER_LANES)' \
+	    python3 tests/cases/core_unit/build_suite.py --lanes $(OTHER_LANES) -o $(UNIT)_bad/other_lanes.hex \
+	    tests/cases$(SUFFIX)/isa
 
 # Function checks of sign-off: lock, design, bench, coverage and mutants
 ci-bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_BENCH_JOBS) --out build/signoff-ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_BENCH_JOBS) \
+	    --out build/signoff-ci$(SUFFIX)
 
 # Constraints and taps of the placed design in every mode and corner
 ci-early: $(FLOW)/5_place.odb
-	signoff run signoff/$(TOP).toml --early $(FLOW)/5_place.def --out build/signoff-early
+	signoff run signoff/$(TOP).toml --early $(FLOW)/5_place.def --out build/signoff-early$(SUFFIX)
 
 # The project's own layout and simulation checks, each with its bad input
 ci-checks: check check_selftest check_flow_selftest scan-sim scan-sim-selftest reset-sim reset-sim-selftest \
-           bench-4state bench-4state-selftest
+           bench-4state bench-4state-selftest unit-selftest
 
 # The parts run side by side: the function checks and the unit benches
 # beside the flow, the early run and the placed checks as soon as placement
@@ -559,7 +621,14 @@ ci:
 	echo "ci: wall time $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status
 
-ci-parts: model-test unit ci-bench ci-flow ci-early ci-checks
+ci-parts: model-test unit ci-bench ci-flow ci-early ci-checks ci-derivative
+
+# The derivative is a level of its own, so it takes the same parts on its
+# design, in its own folders, beside the block's
+ci-derivative:
+	$(MAKE) --no-print-directory DESIGN=l4 ci-design
+
+ci-design: unit ci-bench ci-flow ci-early ci-checks derive-check derive-check-selftest
 
 # The own checks on the final layout
 signoff-checks: $(FLOW)/10_final.odb views-frozen

@@ -122,3 +122,29 @@ lets fetch run into unwritten words behind the branch. No case of the
 testbench ends so, and such a program falls into those words whenever the
 branch is not taken. Gate-level four-state runs were not made for this
 record.
+
+6 Derivative at LANES = 4
+=========================
+
+The same runs were made for ``onagadori_dsp_l4`` with ``make DESIGN=l4
+bench-4state`` and ``make DESIGN=l4 bench-fill`` (two threads), which take
+the bench's defines and runs from ``designs/onagadori_dsp_l4.json`` and the
+cases from ``tests/cases_l4``. Each run must also print ``STATUS reports
+LANES 4``, because a run that elaborated the block at two lanes would pass
+on the block's own cases. The table gives the runs passed out of 12.
+
+================================ =============== ==============
+Set                              Passed          LANES shown
+================================ =============== ==============
+four states, no fill             12              4 in every run
+four states, random fill, seed 1 12              4 in every run
+four states, random fill, seed 2 12              4 in every run
+four states, random fill, seed 3 12              4 in every run
+four states, all ones            12              4 in every run
+================================ =============== ==============
+
+The filter run gave ``fir_macs_per_cycle`` 7.9896 with ``mac_lanes`` 4,
+as in sign-off's bench. The block's own four-state runs were repeated at
+the same time and still pass 12 of 12 with ``STATUS reports LANES 2``. The
+Verilator sets and the ``loopi`` and store fills of section 1 were not run
+for the derivative, nor were gate-level runs.

@@ -2,9 +2,11 @@
 #==============================================================================
 # reset_sim.py : four-state reset run of the RTL
 #==============================================================================
-# Bad input: --fault tests/cases/stream_in_ready_reset.patch removes the
-# reset of the audio input ready register in a copy of its file, and the run
-# fails on aud_in0_ready and aud_in1_ready (make reset-sim-selftest).
+# Bad inputs (make reset-sim-selftest): --fault
+# tests/cases/stream_in_ready_reset.patch removes the reset of the audio
+# input ready register in a copy of its file, and the run fails on
+# aud_in0_ready and aud_in1_ready. A --lanes other than the elaborated
+# block's fails the run on the LANES line.
 
 import argparse
 import os
@@ -54,6 +56,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--files", default="rtl/files.f")
     parser.add_argument("--bench", default="tests/reset/reset_x_tb.sv")
+    parser.add_argument("--dut", default="onagadori_dsp", help="top module of the block or a derivative")
+    parser.add_argument("--lanes", type=int, required=True, help="LANES that the elaborated block must have")
     parser.add_argument("--work", required=True)
     parser.add_argument("--fault")
     parser.add_argument("--timeout", type=int, default=600)
@@ -81,7 +85,8 @@ def main():
     log = os.path.join(arguments.work, "reset_sim.log")
     if os.path.exists(log):
         os.remove(log)
-    command = shlex.split(simulate) + [log, "reset_x_tb", file_list, arguments.bench]
+    command = shlex.split(simulate) + [log, "reset_x_tb", file_list, arguments.bench,
+                                       "--define", f"ONAGADORI_DUT={arguments.dut}"]
     try:
         status = subprocess.run(command, timeout=arguments.timeout).returncode
     except subprocess.TimeoutExpired:
@@ -96,6 +101,14 @@ def main():
     for line in unknown:
         print(f"reset_sim: {line[len('RESET_X '):]}")
 
+    # A run given the base's file list or top elaborates LANES 2 and passes
+    # for a derivative too, so the elaborated LANES is held to --lanes.
+    lanes = [line.split()[2] for line in lines if re.fullmatch(r"RESET_X LANES \d+", line)]
+    if not lanes:
+        fail(f"the testbench printed no LANES of {arguments.dut}, see {log}")
+    if int(lanes[0]) != arguments.lanes:
+        fail(f"{arguments.dut} was elaborated with LANES {lanes[0]}, expected {arguments.lanes}, see {log}")
+
     if not verdicts:
         fail(f"the testbench gave no verdict, see {log}")
     if unknown:
@@ -105,7 +118,7 @@ def main():
     if status != 0:
         fail(f"every control output was known ({verdicts[-1][len('RESET_X PASS '):]}), "
              f"but the simulator ended with status {status}, see {log}")
-    print(f"reset_sim: PASS {verdicts[-1][len('RESET_X PASS '):]}")
+    print(f"reset_sim: PASS {arguments.dut} at LANES {lanes[0]}, {verdicts[-1][len('RESET_X PASS '):]}")
 
 
 if __name__ == "__main__":

@@ -69,6 +69,8 @@ def main():
     parser.add_argument("--margin", type=int, default=100)
     parser.add_argument("--max-length", type=int, default=2000)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--dut", default="onagadori_dsp", help="the netlist's top module")
+    parser.add_argument("--lanes", type=int, required=True, help="MAC lanes per unit that the netlist must hold")
     arguments = parser.parse_args()
 
     simulate = os.environ.get("GATE_SIMULATE", "")
@@ -81,6 +83,19 @@ def main():
     # The report comes from stitching and the netlist from a later stage
     if os.path.getmtime(arguments.report) > os.path.getmtime(arguments.netlist):
         fail(f"{arguments.report} is newer than {arguments.netlist}; the netlist is stale")
+
+    # A netlist holds no parameter, so its LANES is read off the lane
+    # instances of MAC unit 0 in its register names
+    with open(arguments.netlist) as handle:
+        text = handle.read()
+    module = re.search(r"^module (\w+)", text, re.MULTILINE)
+    lanes = len(set(re.findall(r"u_mac0\.g_lane\[(\d+)\]", text)))
+    del text
+    if not module or module.group(1) != arguments.dut:
+        fail(f"{arguments.netlist} holds module {module.group(1) if module else 'none'}, not {arguments.dut}")
+    print(f"scan_sim: {arguments.dut}, LANES {lanes} in the netlist's MAC lanes")
+    if lanes != arguments.lanes:
+        fail(f"{arguments.netlist} holds LANES {lanes}, expected {arguments.lanes}")
 
     report = read_report(arguments.report)
     if sorted(report) != list(range(CHAINS)):
@@ -95,7 +110,8 @@ def main():
     log = os.path.join(arguments.work, "scan_sim.log")
     if os.path.exists(log):
         os.remove(log)
-    command = shlex.split(simulate) + [log, "scan_shift_tb", arguments.netlist, arguments.bench, f"+cycles={cycles}"]
+    command = shlex.split(simulate) + [log, "scan_shift_tb", arguments.netlist, arguments.bench,
+                                       "--define", f"ONAGADORI_DUT={arguments.dut}", f"+cycles={cycles}"]
     print(f"scan_sim: {os.path.basename(arguments.netlist)}, {cycles} shift cycles on each clock alone and on both")
     try:
         status = subprocess.run(command, timeout=arguments.timeout).returncode

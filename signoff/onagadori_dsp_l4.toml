@@ -7,9 +7,14 @@
 include = "signoff/onagadori_dsp_l4.limits.toml"
 design  = "designs/onagadori_dsp_l4.json"
 
+# The filled layout; a run on an earlier stage gives its root by
+# -D layout=build/l4/10_final
+[vars]
+layout = "build/l4/11_fill"
+
 [files]
 synth = "build/l4/synth/onagadori_dsp_l4.v"
-def   = "build/l4/11_fill.def"
+def   = "$layout.def"
 gds   = "build/l4/onagadori_dsp_l4.gds"
 
 # ------------------------------------------------------------------------------

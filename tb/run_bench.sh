@@ -4,7 +4,9 @@
 #==============================================================================
 # run_bench.sh NAME WORK_DIR RUN_LIST [+PLUSARG...]
 # RUN_LIST holds the plusargs of one run a line, or is "design" for the runs
-# of design.json. The PLUSARGS given here go on every run.
+# of the design file (BENCH_DESIGN, design.json unless set). The PLUSARGS
+# given here go on every run. With EXPECT_LANES set, a run also fails unless
+# the bench printed that the block's STATUS reports exactly that LANES.
 set -uo pipefail
 name=$1
 work=$2
@@ -15,11 +17,18 @@ extra=("$@")
 : "${RTL_SIMULATE:?RTL_SIMULATE is not set}"
 limit=${RUN_SECONDS:-300}
 rtl_list=${RTL_LIST:-rtl/files.f}
+design_file=${BENCH_DESIGN:-design.json}
+expect_lanes=${EXPECT_LANES:-}
 mkdir -p "$work"
 
-# Runs, bench top and sources, and the first clock's period
+if [ ! -f "$design_file" ]; then
+    echo "$name: FAIL no design file $design_file"
+    exit 1
+fi
+
+# Runs, bench top and sources, defines and the first clock's period
 design() {
-    python3 -c "import json; d = json.load(open('design.json')); print(*($1), sep='\n')"
+    python3 -c "import json, sys; d = json.load(open(sys.argv[1])); print(*($1), sep='\n')" "$design_file"
 }
 
 if [ "$run_list" = design ]; then
@@ -30,6 +39,9 @@ fi
 top=$(design '[d["bench"]["top"]]')
 mapfile -t sources < <(design 'd["bench"]["files"]')
 mapfile -t includes < <(design '["+incdir+" + path for path in d["bench"]["inc"]]')
+mapfile -t defines < <(design '[part for table in (d.get("defines") or {}, d["bench"].get("defines") or {})
+                                 for key, value in table.items()
+                                 for part in ("--define", key if value is None else "%s=%s" % (key, value))]' | sed '/^$/d')
 period=$(design '[d["clocks"][0]["period_ns"]]')
 if [ ${#runs[@]} -eq 0 ] || [ -z "$top" ] || [ ${#sources[@]} -eq 0 ] || [ -z "$period" ]; then
     echo "$name: FAIL no runs, bench top, bench files or clock period"
@@ -45,7 +57,7 @@ for run in "${runs[@]}"; do
     rm -f "$log"
 
     start=$SECONDS
-    output=$(timeout "$limit" $RTL_SIMULATE "$log" "$top" "$rtl_list" \
+    output=$(timeout "$limit" $RTL_SIMULATE "$log" "$top" "$rtl_list" "${defines[@]}" \
         "${sources[@]}" "${includes[@]}" "${plusargs[@]}" "${extra[@]}" "+period_ns=$period" 2>&1)
     status=$?
     seconds=$((SECONDS - start))
@@ -63,9 +75,22 @@ for run in "${runs[@]}"; do
         detail="exit $status, ${reason:-no BENCH line}"
     fi
 
+    # Without its defines a derivative's bench elaborates the block at
+    # LANES 2 and passes on the block's own cases, so the LANES that STATUS
+    # reports is held to the expected one.
+    lanes=$(grep -m 1 -E '^STATUS reports LANES [0-9]+$' "$log" 2>/dev/null | awk '{print $4}')
+    if [ -n "$expect_lanes" ] && [ "$lanes" != "$expect_lanes" ]; then
+        if [ -z "$lanes" ]; then
+            lanes_detail="no 'STATUS reports LANES' line, expected LANES $expect_lanes"
+        else
+            lanes_detail="STATUS reports LANES $lanes, expected LANES $expect_lanes"
+        fi
+        detail="${detail:+$detail, }$lanes_detail"
+    fi
+
     if [ -z "$detail" ]; then
         passed=$((passed + 1))
-        echo "$name: PASS $label ${extra[*]} in $seconds s"
+        echo "$name: PASS $label ${extra[*]} in $seconds s, LANES ${lanes:-not reported}"
     else
         failed=$((failed + 1))
         echo "$name: FAIL $label ${extra[*]} in $seconds s: $detail ($log)"

@@ -403,6 +403,7 @@ module tb_dsp_core;
     if (!$value$plusargs("io_wait=%d", io_wait_percent)) begin
       io_wait_percent = 0;
     end
+    $display("LANES %0d", LANES);
     $readmemh(suite_file, suite);
     position = 0;
     passed   = 0;

@@ -8,7 +8,7 @@ module tb_dsp_host_link;
 
   localparam real CORE_PERIOD = 8.0;
   localparam real HOST_PERIOD = 12.5;
-  localparam int  LANES       = 4;
+  parameter  int  LANES       = 4;
 
   localparam logic [31:0] RESYNC = 32'hA000_0000;
   localparam logic [31:0] VOID   = 32'hAC00_0000;
@@ -486,6 +486,7 @@ module tb_dsp_host_link;
   bit          seen_running;
 
   initial begin
+    $display("LANES %0d", LANES);
     foreach (data_store[i]) begin
       data_store[i] = 32'h5000_0000 + i;
     end

@@ -102,6 +102,7 @@ module tb_dsp_shift_alu #(
     logic [31:0] want_scalar;
     logic ok;
 
+    $display("LANES %0d", LANES);
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end

@@ -40,7 +40,11 @@ module reset_x_tb;
   wire         sts_err;
   wire  [9:0]  scan_out;
 
-  onagadori_dsp dut (
+  // The block, or a derivative with the same ports named by ONAGADORI_DUT
+`ifndef ONAGADORI_DUT
+`define ONAGADORI_DUT onagadori_dsp
+`endif
+  `ONAGADORI_DUT dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .host_clk       (host_clk),
@@ -163,6 +167,7 @@ module reset_x_tb;
 
   initial begin
     $timeformat(-9, 1, " ns", 0);
+    $display("RESET_X LANES %0d", dut.LANES);
 
     // Both resets low from power-up, with both clocks running
     phase = "both asserted from power-up";

@@ -36,7 +36,10 @@ module scan_shift_tb;
   wire               sts_halt;
   wire               sts_err;
 
-  onagadori_dsp dut (
+`ifndef ONAGADORI_DUT
+`define ONAGADORI_DUT onagadori_dsp
+`endif
+  `ONAGADORI_DUT dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .host_clk       (host_clk),

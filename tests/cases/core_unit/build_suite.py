@@ -86,8 +86,10 @@ def from_program(path, lanes):
     }
 
 
-def from_case(folder):
+def from_case(folder, lanes):
     manifest = read_hex(os.path.join(folder, "manifest.hex"))
+    if manifest[2] != lanes:
+        raise SystemExit("%s was built for LANES %d, not %d" % (folder, manifest[2], lanes))
     files = ["aud_in0", "aud_in1", "mbox_in", "expect_aud_out0", "expect_aud_out1", "expect_mbox_out"]
     lists = [read_hex(os.path.join(folder, name + ".hex")) for name in files]
     return {
@@ -109,7 +111,7 @@ def main():
     entries = arguments.entries or sorted(glob.glob(os.path.join(os.path.dirname(__file__), "*.S")))
     suite = [len(entries)]
     for number, entry in enumerate(entries):
-        item = from_program(entry, arguments.lanes) if entry.endswith(".S") else from_case(entry)
+        item = from_program(entry, arguments.lanes) if entry.endswith(".S") else from_case(entry, arguments.lanes)
         data = list(enumerate(item["data"] + [0] * (4096 - len(item["data"]))))
         suite += [number, item["limit"], item["stop_after"], item["flags"], item["start"],
                   len(item["program"])] + item["program"]
