@@ -654,23 +654,25 @@ record: views
 	signoff run signoff/$(TOP)_eco.toml --only $(RECORD_CHECKS) --record --out build/signoff/record_eco
 
 # From a clean checkout: both designs through their filled GDS and views.
-# Each design's whole sign-off starts as soon as its files are built, with
-# its own checks beside it, so that the ECO's build and sign-off overlap
-# the frozen design's. The density runs follow the frozen design's
-# sign-off, beside the rest of the ECO's: with both whole runs and both
-# density runs side by side, the machine's 48 GB ran out and the ECO's run
-# was killed. Every part runs, each in its own folder, records its exit
-# status, and the verdict comes at the end.
+# Every part runs, each in its own folder, records its exit status, and the
+# verdict comes at the end.
 SIGNOFF_OPTIONS ?= --record
 SIGNOFF_JOBS    := 4
 DENSITY_JOBS    := 2
 SIGNOFF_PARTS   := $(TOP) $(TOP)_eco density_$(TOP) density_$(TOP)_eco
 
+# The two whole sign-offs run one after the other, each with its design's
+# density run beside it, because side by side they took 47.3 GB of the
+# machine's 48.3 GB (runs/signoff_memory.rst). The own checks and the ECO's
+# build go beside the start of the frozen design's run. The second make
+# takes the ECO's files as made (-o), so that it does not build its views
+# again.
 signoff:
 	@start=$$(date +%s); status=0; \
 	mkdir -p build/signoff; rm -f $(SIGNOFF_PARTS:%=build/signoff/%.status); \
-	$(MAKE) --no-print-directory -k -j 8 signoff-frozen signoff-eco signoff-density signoff-checks \
-	    signoff-eco-checks signoff-fill-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j 8 signoff-frozen signoff-frozen-density signoff-eco-files \
+	    signoff-checks signoff-eco-checks signoff-fill-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 -o signoff-eco-files signoff-eco signoff-eco-density || status=1; \
 	$(MAKE) --no-print-directory density-tables density-windows worst-paths fill-estimates || status=1; \
 	for part in $(SIGNOFF_PARTS); do \
 	    code=$$(cat build/signoff/$$part.status 2>/dev/null || echo missing); \
@@ -690,14 +692,15 @@ signoff-eco: signoff-eco-files
 	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_OPTIONS) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_eco; \
 	    echo $$? > build/signoff/$(TOP)_eco.status
 
-signoff-density: signoff-frozen signoff-eco-files
+# Both density runs alone, side by side
+signoff-density:
 	$(MAKE) --no-print-directory -j 2 signoff-frozen-density signoff-eco-density
 
-signoff-frozen-density:
+signoff-frozen-density: $(GDS)
 	signoff run signoff/$(TOP)_density.toml --only drc -j $(DENSITY_JOBS) --out build/signoff/density_$(TOP); \
 	    echo $$? > build/signoff/density_$(TOP).status
 
-signoff-eco-density:
+signoff-eco-density: signoff-eco-files
 	signoff run signoff/$(TOP)_eco_density.toml --only drc -j $(DENSITY_JOBS) --out build/signoff/density_$(TOP)_eco; \
 	    echo $$? > build/signoff/density_$(TOP)_eco.status
 
@@ -748,9 +751,10 @@ density-windows:
 	@cat build/signoff/density_windows_$(TOP).txt build/signoff/density_windows_$(TOP)_eco.txt
 
 # The release bars for both designs, on a build that has passed: both
-# runs side by side, as the whole sign-offs of 'make signoff' run, and
-# every own script once beside them. Each run records its exit status and
-# the verdict comes at the end.
+# runs side by side, and every own script once beside them. The two fit
+# side by side because a release leaves out the kit's extra DRC rules (about
+# 40 GB at once in release 1.2, runs/signoff_memory.rst). Each run records
+# its exit status and the verdict comes at the end.
 RELEASE_PARTS := release release_eco
 
 release:

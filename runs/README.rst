@@ -53,8 +53,8 @@ c4dfc75    2 (ECO)   release 1.2: ECO,   --      --        --      --        -- 
                      memory)
 8b3e628    2         release 1.2: clean  +0.109  0         +0.026  2         0     1.55         ``release12_signoff.txt``,
                      checkout, filled                                                           ``fill.rst``,
-                     GDS, sign-off,                                                             ``density.rst`` (section 5)
-                     record, release
+                     GDS, sign-off,                                                             ``density.rst`` (section 5),
+                     record, release                                                            ``signoff_memory.rst``
 8b3e628    2 (ECO)   release 1.2: ECO,   +0.026  0         +0.039  --        0     1.69         ``release12_signoff.txt``,
                      filled GDS,                                                                ``fill.rst``,
                      sign-off, record,                                                          ``fill_cause_onagadori_dsp_eco.txt``
