@@ -23,7 +23,8 @@ FLOW     := build/l4
 SUFFIX   := _l4
 UPDATED_KIT := build/eco/kit
 KIT_FILES := $(UPDATED_KIT)/dont_use.txt $(UPDATED_KIT)/sg13g2_tech.lef $(UPDATED_KIT)/setRC.tcl \
-             $(UPDATED_KIT)/rcx_patterns.rules
+             $(UPDATED_KIT)/rcx_patterns.rules $(UPDATED_KIT)/rcx_patterns_slow.rules \
+             $(UPDATED_KIT)/rcx_patterns_fast.rules
 export SYNTH_TOP      := $(TOP)
 export SYNTH_TECH_LEF := $(UPDATED_KIT)/sg13g2_tech.lef
 export SYNTH_DONT_USE := $(UPDATED_KIT)/dont_use.txt
@@ -495,6 +496,80 @@ fill-timing-selftest:
 	    $(call FILL_COMPARE,frozen) --signoff-paths $(FILL_BAD)/worst_paths.txt
 
 #------------------------------------------------------------------------------
+# Extraction correlation
+#------------------------------------------------------------------------------
+# The flow's extraction of the routed design against sign-off's, on the
+# clock trees' top nets and the worst paths' nets, and each endpoint's slack
+# by one timer from both. Sign-off's parasitics check extracts the same
+# DEF into its own folder first.
+CORRELATION := $(FLOW)/correlation
+CORRELATION_RUNS := func_slow func_fast shift_fast
+CORRELATION_COMPARE = python3 scripts/rc_correlation.py --flow-spef $(FLOW)/10_final_slow.spef \
+    --signoff-spef $(CORRELATION)/signoff_slow.spef --tables $(CORRELATION)
+
+.PHONY: rc-correlation rc-correlation-selftest
+
+rc-correlation: $(FLOW)/10_final.odb
+	rm -rf $(CORRELATION) && mkdir -p $(CORRELATION)
+	signoff run signoff/$(TOP).toml --only parasitics -D layout=$(FLOW)/10_final -j $(CI_BENCH_JOBS) \
+	    --out $(CORRELATION)/signoff_run > $(CORRELATION)/signoff_run.log
+	ln -s signoff_run/parasitics/slow_1p08V_125C.spef $(CORRELATION)/signoff_slow.spef
+	ln -s signoff_run/parasitics/fast_1p32V_m40C.spef $(CORRELATION)/signoff_fast.spef
+	for run in $(CORRELATION_RUNS); do for source in flow signoff; do \
+	    root=$$( [ $$source = flow ] && echo $(FLOW)/10_final || echo $(CORRELATION)/signoff ); \
+	    FLOW_THREADS=$(CHECK_THREADS) FILL_DB=$(FLOW)/10_final.odb FILL_SPEF=$$root FILL_MODE=$${run%_*} \
+	        FILL_CORNER=$${run#*_} FILL_OUT=$(CORRELATION)/$${source}_$$run.tsv \
+	        $(LAYOUT) $(CORRELATION)/$${source}_$$run.log flow/fill_timing.tcl || exit 1; \
+	done; done
+	$(CORRELATION_COMPARE) > $(CORRELATION)/correlation.txt; status=$$?; cat $(CORRELATION)/correlation.txt; \
+	    exit $$status
+
+# The clock root's resistance raised by a tenth in the flow's file as read,
+# and the worst hold endpoint's slack in the flow's table raised by 20 ps
+rc-correlation-selftest:
+	rm -rf $(CORRELATION)/bad && mkdir -p $(CORRELATION)/bad
+	cp $(CORRELATION)/*.tsv $(CORRELATION)/bad/
+	awk -F '\t' -v OFS='\t' '$$1 == "hold" && !done { $$3 += 0.020; done = 1 } { print }' \
+	    $(CORRELATION)/flow_func_fast.tsv > $(CORRELATION)/bad/flow_func_fast.tsv
+	tests/expect_failure.sh rc-correlation-selftest 'rc_correlation: FAIL clock top: net clk R' \
+	    $(CORRELATION_COMPARE) --scale-net clk=1.1
+	tests/expect_failure.sh rc-correlation-selftest 'rc_correlation: FAIL func_fast hold' \
+	    $(subst --tables $(CORRELATION),--tables $(CORRELATION)/bad,$(CORRELATION_COMPARE))
+
+#------------------------------------------------------------------------------
+# Banned cells of the updated kit
+#------------------------------------------------------------------------------
+# A design built on the updated kit holds none of its banned cells, in the
+# netlist or the DEF. The bad input turns one sg13g2_inv_2 of a copy of
+# both into sg13g2_inv_1.
+BANNED_STAGE ?= 10_final
+BANNED_CHECK = python3 scripts/eco_checks.py --banned $(UPDATED_KIT)/dont_use.txt
+
+.PHONY: banned-cells banned-cells-selftest
+
+banned-cells: $(FLOW)/$(BANNED_STAGE).odb
+	$(BANNED_CHECK) --netlist $(FLOW)/$(BANNED_STAGE).v --def $(FLOW)/$(BANNED_STAGE).def
+
+banned-cells-selftest: $(FLOW)/$(BANNED_STAGE).odb
+	mkdir -p $(CHECKS)/banned_bad
+	name=$$(grep -m 1 -oE '^ +sg13g2_inv_2 +[A-Za-z_][A-Za-z0-9_]* ' $(FLOW)/$(BANNED_STAGE).v | awk '{ print $$2 }'); \
+	sed "s/^\( *\)sg13g2_inv_2\( *$$name \)/\1sg13g2_inv_1\2/" $(FLOW)/$(BANNED_STAGE).v \
+	    > $(CHECKS)/banned_bad/netlist.v; \
+	sed "s/^\( *- *$$name \)sg13g2_inv_2 /\1sg13g2_inv_1 /" $(FLOW)/$(BANNED_STAGE).def > $(CHECKS)/banned_bad/layout.def
+	tests/expect_failure.sh banned-cells-selftest 'eco_checks: FAIL banned' \
+	    $(BANNED_CHECK) --netlist $(CHECKS)/banned_bad/netlist.v --def $(CHECKS)/banned_bad/layout.def
+
+#------------------------------------------------------------------------------
+# Slot-select paths
+#------------------------------------------------------------------------------
+# The steer registers of the pair check drive every slot's operand muxes,
+# twice as many lane muxes at LANES 4 as at 2 (a report, on the routed design)
+steer-paths: $(FLOW)/10_final.odb
+	FLOW_THREADS=$(CHECK_THREADS) STEER_DB=$(FLOW)/10_final.odb STEER_SPEF=$(FLOW)/10_final \
+	    $(LAYOUT) $(LOGS)/steer_paths.log flow/steer_paths.tcl
+	@grep -h '^steer_paths' $(LOGS)/steer_paths.log
+
+#------------------------------------------------------------------------------
 # Targets that sign-off does not measure
 #------------------------------------------------------------------------------
 # Placed utilization, pins and chains are held by 'make check'
@@ -597,7 +672,7 @@ unit-selftest:
 	    tests/cases$(SUFFIX)/isa
 
 # Function checks of sign-off: lock, design, bench, coverage and mutants
-ci-bench:
+ci-bench: $(KIT_FILES)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_BENCH_JOBS) \
 	    --out build/signoff-ci$(SUFFIX)
 

@@ -156,7 +156,8 @@ def check_srams(classes, frozen, eco):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--banned", required=True)
-    parser.add_argument("--frozen", required=True, help="frozen DEF")
+    parser.add_argument("--frozen", help="frozen DEF; without it only the banned cells are checked, as for a "
+                                         "design built on the updated kit from synthesis")
     parser.add_argument("--def", dest="eco_def", required=True, help="ECO DEF")
     parser.add_argument("--netlist", required=True, help="ECO netlist")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", ""),
@@ -164,15 +165,17 @@ def main():
     args = parser.parse_args()
 
     banned = read_banned(args.banned)
-    classes = read_cell_classes(args.lef)
-    frozen = read_components(args.frozen)
     eco = read_components(args.eco_def)
     netlist = read_netlist_cells(args.netlist)
-
     check_banned(banned, netlist, eco)
-    check_changed(banned, classes, frozen, eco)
-    check_srams(classes, frozen, eco)
-    print(f"eco_checks: {3 - failures} passed, {failures} failed")
+    checks = 1
+    if args.frozen:
+        classes = read_cell_classes(args.lef)
+        frozen = read_components(args.frozen)
+        check_changed(banned, classes, frozen, eco)
+        check_srams(classes, frozen, eco)
+        checks = 3
+    print(f"eco_checks: {checks - failures} passed, {failures} failed")
     sys.exit(1 if failures else 0)
 
 
