@@ -703,7 +703,8 @@ ci-parts: model-test unit ci-bench ci-flow ci-early ci-checks ci-derivative
 ci-derivative:
 	$(MAKE) --no-print-directory DESIGN=l4 ci-design
 
-ci-design: unit ci-bench ci-flow ci-early ci-checks derive-check derive-check-selftest
+ci-design: unit ci-bench ci-flow ci-early ci-checks derive-check derive-check-selftest banned-cells \
+           banned-cells-selftest
 
 # The own checks on the final layout
 signoff-checks: $(FLOW)/10_final.odb views-frozen
