@@ -13,7 +13,7 @@ The plan was reviewed against the requirements by reviewers who had no part
 in it, working concrete cases through it. Each fault that they could show is
 one row below, with its fix and the test or run that covers it. Bench runs
 are named by their plusargs (``test=NAME``), and unit benches by their file
-in ``tb/unit``. The status of each test is kept in section 3.
+in ``tb/unit``. The status of each test is kept in section 5.
 
 ====== ======== ============================================== ============================================== ======================================
 ID     Severity Failing case                                   Fix                                            Test or run
@@ -107,7 +107,35 @@ FR-3   low      The planned arrangement fits from 1.53 mm2 of  Number corrected;
                 cells, not 1.55 mm2                            is unchanged
 ====== ======== ============================================== ============================================== ======================================
 
-4 Status
+4 Four-lane derivative
+======================
+
+The derivative ``onagadori_dsp_l4`` (specification, section 13) brings the
+items below. Each was worked through against the derivative's plan, and
+each has the test or run that covers it.
+
+====== ======== ============================================== ============================================== ======================================
+ID     Severity Case                                           Fix                                            Test or run
+====== ======== ============================================== ============================================== ======================================
+L4-1   medium   The slot-select (steer) registers of the pair  None needed while the paths meet timing; a     ``make DESIGN=l4 steer-paths`` on the
+                check drive twice as many MAC lane operand     miss is fixed in the RTL under ``LANES``, not  routed design; placed timing at the
+                muxes at ``LANES`` = 4 as at 2                 by a looser constraint                         slow corner
+L4-2   medium   A 64-bit load must reach its paired MAC four   The load path of section 3 of the              ``tb_dsp_core`` program
+                cycles after issue at ``LANES`` = 4, or the    specification at every ``LANES``              ``load_mac_loop.S`` at ``LANES`` 2 and
+                filter loop stalls                                                                            4, with a bad input that reads one
+                                                                                                              cycle early; ``test=fir`` at 4
+L4-3   high     The flow's extraction differs from sign-off's, Flow extraction and its corner scaling set     ``make DESIGN=l4 rc-correlation`` on
+                so the flow closes timing that sign-off does   from a measurement on the first routed         the first routed database
+                not see, or carries margins it does not need   database, with a stated bound
+L4-4   medium   The SRAM outlines hold no fill, which keeps    The SRAMs' datasheets give their metal as up   density run of the derivative's
+                Metal5 below its global minimum, though the    to Metal4, so the derivative fills Metal5 and  filled GDS
+                SRAMs use metal only up to Metal4              TopMetal1 over them
+L4-5   medium   Release 1.2's whole run needed more memory     The two whole sign-offs of ``make signoff``    the next whole run of ``make
+                than the machine has (a swap file was added)   run one after the other, estimated at 36.5 GB  signoff``, with its memory logged
+                                                               at most from release 1.2's per-part figures
+====== ======== ============================================== ============================================== ======================================
+
+5 Status
 ========
 
 The status of each row is given below, from the testbench runs, the unit
@@ -149,4 +177,16 @@ R2-4         passes      test=addressing at every offset near a buffer end
 R2-5         passes      test=loops (one-pair body, count 64); tb_dsp_core; four-state runs 12 of 12
 R2-6         passes      test=audio, test=host; bench assertion that each word transfers once
 FR-1 to FR-3 fixed       specification, sections 7 and 9.2; floorplan check
+L4-1         passes      routed derivative (flow's extraction): the vector steer reaches 386 endpoints,
+                         worst setup +0.724 ns, against 194 and +1.158 ns at LANES 2; placed setup
+                         +0.172 ns; sign-off's setup of the routed design +0.250 ns
+                         (runs/derivative_l4.rst, section 4)
+L4-2         passes      load_mac_loop.S: 122 and 98 cycles, no stall, at LANES 2 and 4; one stall a
+                         pass (146 cycles) with the bad input; test=fir 7.9896 MACs per cycle at LANES 4
+L4-3         passes      flow extracts with sign-off's settings; hold within 8 ps and setup 0 to 104 ps
+                         below sign-off's extraction at every endpoint near failing (runs/derivative_l4.rst,
+                         section 5); the ECO's 80 ps hold margin is not carried over
+L4-4         open        decided (specification, section 13; runs/density.rst); the derivative is not
+                         filled yet
+L4-5         open        arrangement made; no whole run has measured it yet (runs/signoff_memory.rst)
 ============ =========== ================================================================================
