@@ -121,7 +121,7 @@ L4-1   medium   The slot-select (steer) registers of the pair  None needed while
                 check drive twice as many MAC lane operand     miss is fixed in the RTL under ``LANES``, not  routed design; placed timing at the
                 muxes at ``LANES`` = 4 as at 2                 by a looser constraint                         slow corner
 L4-2   medium   A 64-bit load must reach its paired MAC four   The load path of section 3 of the              ``tb_dsp_core`` program
-                cycles after issue at ``LANES`` = 4, or the    specification at every ``LANES``              ``load_mac_loop.S`` at ``LANES`` 2 and
+                cycles after issue at ``LANES`` = 4, or the    specification at every ``LANES``               ``load_mac_loop.S`` at ``LANES`` 2 and
                 filter loop stalls                                                                            4, with a bad input that reads one
                                                                                                               cycle early; ``test=fir`` at 4
 L4-3   high     The flow's extraction differs from sign-off's, Flow extraction and its corner scaling set     ``make DESIGN=l4 rc-correlation`` on
