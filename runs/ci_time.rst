@@ -44,3 +44,29 @@ whole CI                                   18 min 25 s     exit 0
 The clock tree stage took 7.5 minutes here, against 4.5 in a flow that ran
 alone, so on an idle machine CI should end in about 15 minutes. The
 mutant check took 826 s of the 14 minutes of sign-off's function checks.
+
+3 Both Designs
+==============
+
+CI now runs the derivative ``onagadori_dsp_l4`` as a level of its own
+beside the block: the same parts on its design file and into its own
+folders (``make DESIGN=l4 ci-design``), with the check of its generated
+top and of its routed design against the updated kit's banned cells.
+
+A fresh clone of commit ``354b066`` with an empty build folder and an
+empty ``HOME`` ran ``.ci/run`` on 2026-12-21 from 18:35 to 18:54 UTC, with
+nothing else running on the machine. Memory was logged every 30 s. The
+results are below.
+
+=================================== ====================================
+Figure                              Value
+=================================== ====================================
+wall time                           1,138 s (18 min 58 s), exit 0
+peak memory in use                  18.7 GB (18:44:48), of 48.3 GB
+mutant check, block                 706 s
+mutant check, derivative            682 s
+routed check and equivalence        18 of 18 and equal, in each design
+=================================== ====================================
+
+CI stays inside its aim of 30 minutes with both designs. The log gives no
+time for the other parts.
