@@ -16,11 +16,13 @@ RTL_LIST ?= rtl/files.f
 FLOW     := build/flow
 KIT_FILES :=
 SUFFIX   :=
+REPAIR_FILL :=
 else ifeq ($(DESIGN),l4)
 TOP      := onagadori_dsp_l4
 RTL_LIST := rtl/files_l4.f
 FLOW     := build/l4
 SUFFIX   := _l4
+REPAIR_FILL := $(FLOW)/8_fill.odb
 UPDATED_KIT := build/eco/kit
 KIT_FILES := $(UPDATED_KIT)/dont_use.txt $(UPDATED_KIT)/sg13g2_tech.lef $(UPDATED_KIT)/setRC.tcl \
              $(UPDATED_KIT)/rcx_patterns.rules $(UPDATED_KIT)/rcx_patterns_slow.rules \
@@ -121,8 +123,8 @@ $(STAMPS)/groute: $(FLOW)/6_cts.odb FORCE
 $(STAMPS)/droute: $(FLOW)/7_groute.odb FORCE
 	@flow/stamp.sh $@ $(LAYOUT_COMMON) flow/droute.tcl flow/extract.tcl $<
 
-$(STAMPS)/repair: $(FLOW)/8_route.odb FORCE
-	@flow/stamp.sh $@ $(LAYOUT_COMMON) flow/repair.tcl flow/extract.tcl flow/report.tcl $<
+$(STAMPS)/repair: $(FLOW)/8_route.odb $(REPAIR_FILL) FORCE
+	@flow/stamp.sh $@ $(LAYOUT_COMMON) flow/repair.tcl flow/extract.tcl flow/report.tcl $< $(REPAIR_FILL)
 
 $(STAMPS)/final: $(FLOW)/9_repair.odb FORCE
 	@flow/stamp.sh $@ $(LAYOUT_COMMON) flow/final.tcl flow/report.tcl $<
@@ -154,7 +156,7 @@ $(FLOW)/8_route.odb: $(STAMPS)/droute
 	EXTRACT_STAGE=8_route $(LAYOUT) $(LOGS)/8_route_extract.log flow/extract.tcl
 
 $(FLOW)/9_repair.odb: $(STAMPS)/repair
-	$(LAYOUT) $(LOGS)/9_repair.log flow/repair.tcl
+	$(if $(REPAIR_FILL),REPAIR_PARASITICS=$(FLOW)/8_fill) $(LAYOUT) $(LOGS)/9_repair.log flow/repair.tcl
 	EXTRACT_STAGE=9_repair $(LAYOUT) $(LOGS)/9_repair_extract.log flow/extract.tcl
 
 $(FLOW)/10_final.odb: $(STAMPS)/final
@@ -179,6 +181,8 @@ fill: $(FLOW)/11_fill.odb
 # 0.25 ns. More left the ECO's Metal4 below 25% in a window.
 FILL_KEEPOUT_FROZEN := --same-layer 0.6 --stack-setup 0.5
 FILL_KEEPOUT_ECO    := --same-layer 0.2 --stack-setup 0.25
+FILL_KEEPOUT_L4     := --same-layer 0.6 --stack-setup 0.5
+FILL_KEEPOUT        := $(if $(filter l4,$(DESIGN)),$(FILL_KEEPOUT_L4),$(FILL_KEEPOUT_FROZEN))
 
 # $(call fill_keepouts,DATABASE,SPEF_ROOT,DEF,WORK,OUTPUT,OPTIONS)
 define fill_keepouts
@@ -192,11 +196,32 @@ define fill_keepouts
 endef
 
 $(STAMPS)/fill_keepouts: $(FLOW)/10_final.odb FORCE
-	@STAMP_SETTINGS="$(FILL_KEEPOUT_FROZEN)" flow/stamp.sh $@ $(SDC) flow/fill_timing.tcl scripts/fill_keepout.py \
+	@STAMP_SETTINGS="$(FILL_KEEPOUT)" flow/stamp.sh $@ $(SDC) flow/fill_timing.tcl scripts/fill_keepout.py \
 	    scripts/fill_timing.py $<
 
 $(FLOW)/fill_keepouts.txt: $(STAMPS)/fill_keepouts
-	$(call fill_keepouts,$(FLOW)/10_final.odb,$(FLOW)/10_final,$(FLOW)/10_final.def,$(FLOW)/fill_near,$@,$(FILL_KEEPOUT_FROZEN))
+	$(call fill_keepouts,$(FLOW)/10_final.odb,$(FLOW)/10_final,$(FLOW)/10_final.def,$(FLOW)/fill_near,$@,$(FILL_KEEPOUT))
+
+# The derivative is filled once before its timing repair, from the keep-outs
+# of the routed design, so that the repair times every net with the fill
+# beside it. The repaired design is filled again at the end, as the block
+# is, which gives the same fill where the repair changed nothing.
+$(STAMPS)/fill_keepouts_route: $(FLOW)/8_route.odb FORCE
+	@STAMP_SETTINGS="$(FILL_KEEPOUT)" flow/stamp.sh $@ $(SDC) flow/fill_timing.tcl scripts/fill_keepout.py \
+	    scripts/fill_timing.py $<
+
+$(FLOW)/fill_keepouts_route.txt: $(STAMPS)/fill_keepouts_route
+	$(call fill_keepouts,$(FLOW)/8_route.odb,$(FLOW)/8_route,$(FLOW)/8_route.def,$(FLOW)/fill_near_route,$@,$(FILL_KEEPOUT))
+
+$(STAMPS)/fill_route: $(FLOW)/8_route.odb $(FLOW)/fill_keepouts_route.txt FORCE
+	@flow/stamp.sh $@ $(LAYOUT_COMMON) flow/fill.tcl flow/fill_rules.json flow/extract.tcl \
+	    $(FLOW)/fill_keepouts_route.txt $<
+
+$(FLOW)/8_fill.odb: $(STAMPS)/fill_route
+	FILL_INPUT=$(FLOW)/8_route FILL_OUTPUT=$(FLOW)/8_fill FILL_KEEPOUTS=$(FLOW)/fill_keepouts_route.txt \
+	    $(LAYOUT) $(LOGS)/8_fill.log flow/fill.tcl
+	EXTRACT_STAGE=8_fill $(LAYOUT) $(LOGS)/8_fill_extract.log flow/extract.tcl
+	@grep -h '^fill:' $(LOGS)/8_fill.log
 
 $(STAMPS)/fill: $(FLOW)/10_final.odb $(FLOW)/fill_keepouts.txt FORCE
 	@flow/stamp.sh $@ $(LAYOUT_COMMON) flow/fill.tcl flow/fill_rules.json flow/extract.tcl $(FLOW)/fill_keepouts.txt $<
@@ -366,6 +391,13 @@ reset-sim-selftest:
 # Both hand-off GDS files and their copies among the views
 .PHONY: fill-check fill-check-selftest
 
+ifeq ($(DESIGN),l4)
+fill-check:
+	@status=0; \
+	python3 flow/fill_check.py --gds $(GDS) --def $(FLOW)/11_fill.def || status=1; \
+	cmp $(GDS) $(VIEWS)/$(TOP)/$(TOP).gds || { echo "fill_check: FAIL the views hold another GDS"; status=1; }; \
+	exit $$status
+else
 fill-check:
 	@status=0; \
 	python3 flow/fill_check.py --gds $(GDS) --def $(FLOW)/11_fill.def || status=1; \
@@ -373,6 +405,7 @@ fill-check:
 	cmp $(GDS) $(VIEWS)/$(TOP)/$(TOP).gds || { echo "fill_check: FAIL the views hold another GDS"; status=1; }; \
 	cmp build/eco/$(TOP)_eco.gds $(VIEWS)/$(TOP)_eco/$(TOP).gds || { echo "fill_check: FAIL the ECO's views hold another GDS"; status=1; }; \
 	exit $$status
+endif
 
 fill-check-selftest:
 	mkdir -p $(CHECKS)/fill_bad
@@ -420,7 +453,13 @@ FILL_COMPARE = python3 scripts/fill_timing.py --tables $(FILL_TIMING) --design $
 
 .PHONY: fill-timing fill-timing-frozen fill-timing-eco fill-timing-selftest fill-estimates fill-cause fill-cause-selftest
 
+# With DESIGN=l4, "frozen" names the derivative's own database and it has
+# no ECO
+ifeq ($(DESIGN),l4)
+fill-timing: fill-timing-frozen
+else
 fill-timing: fill-timing-frozen fill-timing-eco
+endif
 
 fill-timing-frozen: $(call FILL_TABLES,frozen)
 	$(call FILL_COMPARE,frozen) > $(FILL_TIMING)/$(TOP).txt; status=$$?; cat $(FILL_TIMING)/$(TOP).txt; exit $$status

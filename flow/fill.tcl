@@ -15,20 +15,31 @@ set die   [$block getDieArea]
 # Keep-outs
 #------------------------------------------------------------------------------
 # No fill within 1 um of an SRAM outline (0.6 um here and the fill's own
-# 0.42 um spacing beyond), since the SRAMs' timing views hold for their
-# layout as drawn, and none on Metal2 to Metal4 in the pin window along the
-# south edge (doc/integration.rst, section 3.3).
+# 0.42 um spacing beyond) on the layers that each design keeps clear, and
+# none on Metal2 to Metal4 in the pin window along the south edge
+# (doc/integration.rst, section 3.3). The block keeps every layer clear over
+# its SRAMs, as in release 1.2. The derivative fills Metal5 and TopMetal1
+# over them, since the SRAMs' layouts and abstracts end at Metal4.
+set top [expr {[info exists ::env(FLOW_TOP)] ? $::env(FLOW_TOP) : "onagadori_dsp"}]
+set settings {
+    onagadori_dsp    {sram_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} pin_window {742 1670}}
+    onagadori_dsp_l4 {sram_layers {Metal1 Metal2 Metal3 Metal4}                        pin_window {440 2215}}
+}
+set sram_layers [dict get $settings $top sram_layers]
+lassign [dict get $settings $top pin_window] pin_west pin_east
+
 set margin [expr {round(0.6 * $dbu)}]
 set keepouts {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
-        lappend keepouts [list {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} \
+        lappend keepouts [list $sram_layers \
             [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
             [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
     }
 }
-lappend keepouts [list {Metal2 Metal3 Metal4} [expr {742 * $dbu}] [$die yMin] [expr {1670 * $dbu}] [expr {5 * $dbu}]]
+lappend keepouts [list {Metal2 Metal3 Metal4} [expr {$pin_west * $dbu}] [$die yMin] [expr {$pin_east * $dbu}] \
+    [expr {5 * $dbu}]]
 
 #------------------------------------------------------------------------------
 # Fill

@@ -14,7 +14,15 @@ LAYERS  = {1: "Activ", 5: "GatPoly", 8: "Metal1", 10: "Metal2", 30: "Metal3", 50
            126: "TopMetal1"}
 CHIP    = {134: "TopMetal2"}
 FRONT   = [1, 5]
-PIN_WINDOW = (db.DBox(742.0, 0.0, 1670.0, 5.0), [10, 30, 50])
+
+# Each design's pin window, where Metal2 to Metal4 hold no fill, and the
+# layers that its fill may cover the SRAM outlines on (the derivative's
+# Metal5 and TopMetal1; the SRAMs' own metal ends at Metal4)
+DESIGNS = {
+    "onagadori_dsp":    {"pin_window": db.DBox(742.0, 0.0, 1670.0, 5.0), "over_srams": []},
+    "onagadori_dsp_l4": {"pin_window": db.DBox(440.0, 0.0, 2215.0, 5.0), "over_srams": [67, 126]},
+}
+PIN_LAYERS = [10, 30, 50]
 
 
 def main():
@@ -28,6 +36,10 @@ def main():
     top = layout.top_cell()
     dbu = layout.dbu
     failures = []
+    if top.name not in DESIGNS:
+        print("fill_check: FAIL the top cell %s is no known design" % top.name)
+        return 1
+    design = DESIGNS[top.name]
 
     # Outlines of the SRAMs and of every instance
     srams = db.Region()
@@ -63,10 +75,10 @@ def main():
             failures.append("%s has no fill" % name)
             continue
         inside = shapes.overlapping(srams)
-        if not inside.is_empty():
+        if not inside.is_empty() and layer not in design["over_srams"]:
             failures.append("%d %s fill shapes touch an SRAM outline" % (inside.count(), name))
-        if layer in PIN_WINDOW[1]:
-            window = shapes.overlapping(db.Region(PIN_WINDOW[0].to_itype(dbu)))
+        if layer in PIN_LAYERS:
+            window = shapes.overlapping(db.Region(design["pin_window"].to_itype(dbu)))
             if not window.is_empty():
                 failures.append("%d %s fill shapes lie in the pin window" % (window.count(), name))
         if layer in FRONT:

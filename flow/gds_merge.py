@@ -8,7 +8,7 @@ import re
 
 import pya
 
-design   = "onagadori_dsp"
+design   = os.environ.get("FLOW_TOP", "onagadori_dsp")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 kit      = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 srams    = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"]

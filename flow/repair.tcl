@@ -3,8 +3,13 @@
 #==============================================================================
 
 set ::clock_tree_built 1
+# A design filled before its repair is timed with the fill's extraction,
+# on the routed database without it
 set ::flow_input      $::env(FLOW_DIR)/8_route.odb
 set ::flow_parasitics $::env(FLOW_DIR)/8_route
+if {[info exists ::env(REPAIR_PARASITICS)]} {
+    set ::flow_parasitics $::env(REPAIR_PARASITICS)
+}
 source flow/setup.tcl
 set_sram_hold_margin
 
