@@ -17,12 +17,14 @@ FLOW     := build/flow
 KIT_FILES :=
 SUFFIX   :=
 REPAIR_FILL :=
+REPAIR_SETUP_MARGIN :=
 else ifeq ($(DESIGN),l4)
 TOP      := onagadori_dsp_l4
 RTL_LIST := rtl/files_l4.f
 FLOW     := build/l4
 SUFFIX   := _l4
 REPAIR_FILL := $(FLOW)/8_fill.odb
+REPAIR_SETUP_MARGIN := 0.35
 UPDATED_KIT := build/eco/kit
 KIT_FILES := $(UPDATED_KIT)/dont_use.txt $(UPDATED_KIT)/sg13g2_tech.lef $(UPDATED_KIT)/setRC.tcl \
              $(UPDATED_KIT)/rcx_patterns.rules $(UPDATED_KIT)/rcx_patterns_slow.rules \
@@ -124,7 +126,8 @@ $(STAMPS)/droute: $(FLOW)/7_groute.odb FORCE
 	@flow/stamp.sh $@ $(LAYOUT_COMMON) flow/droute.tcl flow/extract.tcl $<
 
 $(STAMPS)/repair: $(FLOW)/8_route.odb $(REPAIR_FILL) FORCE
-	@flow/stamp.sh $@ $(LAYOUT_COMMON) flow/repair.tcl flow/extract.tcl flow/report.tcl $< $(REPAIR_FILL)
+	@STAMP_SETTINGS="$(REPAIR_SETUP_MARGIN)" flow/stamp.sh $@ $(LAYOUT_COMMON) flow/repair.tcl flow/extract.tcl \
+	    flow/report.tcl $< $(REPAIR_FILL)
 
 $(STAMPS)/final: $(FLOW)/9_repair.odb FORCE
 	@flow/stamp.sh $@ $(LAYOUT_COMMON) flow/final.tcl flow/report.tcl $<
@@ -156,7 +159,8 @@ $(FLOW)/8_route.odb: $(STAMPS)/droute
 	EXTRACT_STAGE=8_route $(LAYOUT) $(LOGS)/8_route_extract.log flow/extract.tcl
 
 $(FLOW)/9_repair.odb: $(STAMPS)/repair
-	$(if $(REPAIR_FILL),REPAIR_PARASITICS=$(FLOW)/8_fill) $(LAYOUT) $(LOGS)/9_repair.log flow/repair.tcl
+	$(if $(REPAIR_FILL),REPAIR_PARASITICS=$(FLOW)/8_fill) $(if $(REPAIR_SETUP_MARGIN),REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN)) \
+	    $(LAYOUT) $(LOGS)/9_repair.log flow/repair.tcl
 	EXTRACT_STAGE=9_repair $(LAYOUT) $(LOGS)/9_repair_extract.log flow/extract.tcl
 
 $(FLOW)/10_final.odb: $(STAMPS)/final
@@ -581,20 +585,21 @@ rc-correlation-selftest:
 # A design built on the updated kit holds none of its banned cells, in the
 # netlist or the DEF. The bad input turns one sg13g2_inv_2 of a copy of
 # both into sg13g2_inv_1.
-BANNED_STAGE ?= 10_final
-BANNED_CHECK = python3 scripts/eco_checks.py --banned $(UPDATED_KIT)/dont_use.txt
+BANNED_NETLIST ?= $(FLOW)/10_final.v
+BANNED_DEF     ?= $(FLOW)/10_final.def
+BANNED_CHECK    = python3 scripts/eco_checks.py --banned $(UPDATED_KIT)/dont_use.txt
 
 .PHONY: banned-cells banned-cells-selftest
 
-banned-cells: $(FLOW)/$(BANNED_STAGE).odb
-	$(BANNED_CHECK) --netlist $(FLOW)/$(BANNED_STAGE).v --def $(FLOW)/$(BANNED_STAGE).def
+banned-cells: $(FLOW)/10_final.odb
+	$(BANNED_CHECK) --netlist $(BANNED_NETLIST) --def $(BANNED_DEF)
 
-banned-cells-selftest: $(FLOW)/$(BANNED_STAGE).odb
+banned-cells-selftest: $(FLOW)/10_final.odb
 	mkdir -p $(CHECKS)/banned_bad
-	name=$$(grep -m 1 -oE '^ +sg13g2_inv_2 +[A-Za-z_][A-Za-z0-9_]* ' $(FLOW)/$(BANNED_STAGE).v | awk '{ print $$2 }'); \
-	sed "s/^\( *\)sg13g2_inv_2\( *$$name \)/\1sg13g2_inv_1\2/" $(FLOW)/$(BANNED_STAGE).v \
+	name=$$(grep -m 1 -oE '^ +sg13g2_inv_2 +[A-Za-z_][A-Za-z0-9_]* ' $(BANNED_NETLIST) | awk '{ print $$2 }'); \
+	sed "s/^\( *\)sg13g2_inv_2\( *$$name \)/\1sg13g2_inv_1\2/" $(BANNED_NETLIST) \
 	    > $(CHECKS)/banned_bad/netlist.v; \
-	sed "s/^\( *- *$$name \)sg13g2_inv_2 /\1sg13g2_inv_1 /" $(FLOW)/$(BANNED_STAGE).def > $(CHECKS)/banned_bad/layout.def
+	sed "s/^\( *- *$$name \)sg13g2_inv_2 /\1sg13g2_inv_1 /" $(BANNED_DEF) > $(CHECKS)/banned_bad/layout.def
 	tests/expect_failure.sh banned-cells-selftest 'eco_checks: FAIL banned' \
 	    $(BANNED_CHECK) --netlist $(CHECKS)/banned_bad/netlist.v --def $(CHECKS)/banned_bad/layout.def
 
@@ -832,6 +837,56 @@ signoff-fill-checks: views-frozen signoff-eco-files
 	for target in fill-check fill-check-selftest fill-timing fill-timing-selftest; do \
 	    $(MAKE) --no-print-directory -j 4 $$target || { echo "signoff-fill-checks: FAIL $$target"; status=1; }; \
 	done; \
+	exit $$status
+
+# The derivative from a clean checkout: its build through the filled GDS and
+# views, its whole sign-off, its density run and every own check of its
+# final layout side by side, each part in its own folder. Sign-off refuses
+# --record together with --release, so a release writes the record in one
+# whole run (L4_OPTIONS=--record) and runs the release bars on the same
+# build after it (L4_OPTIONS=--release). The machine's memory in use is
+# logged every 30 s, and the peak and the wall time come at the end.
+L4_OPTIONS ?= --record
+L4_PARTS   := $(TOP) density_$(TOP) checks_$(TOP)
+
+.PHONY: signoff-l4 signoff-derivative signoff-design signoff-design-density signoff-design-checks
+
+signoff-l4:
+	$(MAKE) --no-print-directory DESIGN=l4 signoff-derivative
+
+signoff-derivative:
+	@start=$$(date +%s); status=0; \
+	mkdir -p build/signoff; rm -f $(L4_PARTS:%=build/signoff/%.status); \
+	( while true; do echo "$$(date +%H:%M:%S) $$(free -m | awk '/^Mem/ { print $$3 }')"; sleep 30; done ) \
+	    > build/signoff/memory_$(TOP).log & logger=$$!; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-design signoff-design-density signoff-design-checks || status=1; \
+	kill $$logger; \
+	for part in $(L4_PARTS); do \
+	    code=$$(cat build/signoff/$$part.status 2>/dev/null || echo missing); \
+	    echo "signoff: $$part exit $$code"; [ "$$code" = 0 ] || status=1; \
+	done; \
+	echo "signoff: peak memory in use $$(sort -k2 -n build/signoff/memory_$(TOP).log | tail -n 1 | \
+	    awk '{ print $$2 " MB at " $$1 }')"; \
+	echo "signoff: wall time $$(( $$(date +%s) - start )) s, exit $$status"; \
+	exit $$status
+
+signoff-design: $(GDS) views-frozen
+	signoff run signoff/$(TOP).toml $(L4_OPTIONS) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP); \
+	    echo $$? > build/signoff/$(TOP).status
+
+signoff-design-density: $(GDS)
+	signoff run signoff/$(TOP)_density.toml --only drc -j $(DENSITY_JOBS) --out build/signoff/density_$(TOP); \
+	    echo $$? > build/signoff/density_$(TOP).status
+
+signoff-design-checks: $(FLOW)/11_fill.odb views-frozen
+	@status=0; \
+	for target in check check_selftest check_flow scan-sim-final reset-sim reset-sim-selftest \
+	              target-checks-final target-checks-selftest bench-4state equiv_routed views-selftest \
+	              fill-check fill-check-selftest fill-timing banned-cells banned-cells-selftest; do \
+	    $(MAKE) --no-print-directory $$target BANNED_DEF=$(FLOW)/11_fill.def || \
+	        { echo "signoff-checks: FAIL $$target"; status=1; }; \
+	done; \
+	echo $$status > build/signoff/checks_$(TOP).status; \
 	exit $$status
 
 # Excerpts of the worst setup paths in func at the slow corner and the worst

@@ -22,7 +22,11 @@ set reports $results/reports
 set stage route
 source flow/report.tcl
 
-set setup_worst 0.0
+# A design filled before its repair may aim its setup further from
+# failing (REPAIR_SETUP_MARGIN), so that no endpoint near its limit keeps
+# what the fill costs it
+set setup_aim [expr {[info exists ::env(REPAIR_SETUP_MARGIN)] ? $::env(REPAIR_SETUP_MARGIN) : 0.0}]
+set setup_worst 1e9
 set hold_worst  0.0
 foreach scene {func_slow shift_slow} {
     set setup_worst [expr {min($setup_worst, [worst_slack -max -scene $scene])}]
@@ -38,7 +42,7 @@ foreach scene {func_fast shift_fast func_slow shift_slow} {
 # misses, because the repair times new and changed nets on estimates. Fill
 # cells leave room for the new cells and come back once they are placed, and
 # the touched nets are routed again from their own global routes.
-if {$setup_worst < 0.0 || $hold_worst < 0.0} {
+if {$setup_worst < $setup_aim || $hold_worst < 0.0} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isFiller]} {
             odb::dbInst_destroy $inst
@@ -46,8 +50,8 @@ if {$setup_worst < 0.0 || $hold_worst < 0.0} {
     }
 
     global_route -start_incremental
-    if {$setup_worst < 0.0} {
-        repair_timing -setup -max_passes 4 -skip_pin_swap
+    if {$setup_worst < $setup_aim} {
+        repair_timing -setup -max_passes 4 -skip_pin_swap {*}[expr {$setup_aim > 0.0 ? "-setup_margin $setup_aim" : ""}]
     }
     if {$hold_worst < 0.0} {
         repair_timing -hold
