@@ -372,3 +372,72 @@ setup and hold paths of each design, with the fill's change at their
 endpoints, are in ``runs/fill.rst``, section 4.3. Chip timing should read
 the block's SPEF files, which hold the fill, or extract the block with its
 fill.
+
+9 Four-lane derivative
+======================
+
+``onagadori_dsp_l4`` is a hard macro of its own, the block's RTL at
+``LANES`` = 4 built on the kit's update (block specification, section 13).
+It has the block's ports, pin order, clocks, port budgets and layers, and
+its own outline, SRAM places and views. It is not signed off yet (README,
+section 1.1). The figures below are read from its build at commit
+``a727806``.
+
+9.1 Outline and views
+---------------------
+
+The die is 2,654.40 x 1,666.98 um. ``make DESIGN=l4 views-frozen`` builds
+the views of section 2 into ``build/views/onagadori_dsp_l4/``, named after
+the cell, from its filled database. The SRAMs stand along the edges as in
+the block specification, section 13.3, so every edge of the core but the
+middle of the south edge is lined with macros.
+
+9.2 Pins
+--------
+
+The 234 signal pins are placed as in section 3.1, in the same order and
+shape, 7.49 um apart on average. The groups lie as below, in um from the
+west edge of the die.
+
+===== ================================ ========== ========== ======
+Group Ports                            First x    Last x     Pins
+===== ================================ ========== ========== ======
+1     scan and test                    454.08     611.52     22
+2     host link, receive               619.20     866.40     34
+3     host link, transmit              874.08     1,121.28   34
+4     ``host_rst_n`` to ``rst_n``      1,128.48   1,151.04   4
+5     audio input 0                    1,158.72   1,405.92   34
+6     audio input 1                    1,413.60   1,660.80   34
+7     audio output 0                   1,668.00   1,915.20   34
+8     audio output 1                   1,922.88   2,170.08   34
+9     status                           2,177.76   2,200.32   4
+===== ================================ ========== ========== ======
+
+The chip should leave a routing channel along the south edge between
+x = 440 and 2,215 um for the 234 wires.
+
+9.3 Supply pins
+---------------
+
+The supply pins are the derivative's vertical TopMetal1 straps, as in
+section 3.2. They are given below.
+
+======= ========== ======= ======= ================ ======== =====================
+Net     Layer      Straps  Width   First centre x   Pitch    Extent in y
+======= ========== ======= ======= ================ ======== =====================
+``VDD`` TopMetal1  80      4.0 um  34.68 um         32.8 um  11.1 to 1,656.3 um
+``VSS`` TopMetal1  81      4.0 um  18.28 um         32.8 um  10.7 to 1,655.9 um
+======= ========== ======= ======= ================ ======== =====================
+
+9.4 Fill and its timing
+-----------------------
+
+The derivative arrives filled on Activ, GatPoly, Metal1 to Metal5 and
+TopMetal1. Unlike the block, it is filled on Metal5 and TopMetal1 over its
+SRAMs too, since the SRAMs' metal ends at Metal4. It keeps fill 1 um off
+the SRAM outlines on Metal1 to Metal4, out of the pin window on Metal2 to
+Metal4 and off TopMetal2. The fill went in before the last timing repair,
+and its parasitics and timing views are extracted with the fill, by the
+flow's extraction with sign-off's settings (``runs/derivative_l4.rst``,
+sections 5 and 6). Sign-off's own extraction leaves fill out, so its
+figures hold none.

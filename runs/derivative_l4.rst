@@ -263,12 +263,68 @@ rc-correlation``, and ``rc-correlation-selftest`` shows it failing on a
 clock net's resistance raised by a tenth and on one hold slack raised by
 20 ps.
 
+6 Fill
+======
+
+6.1 Order
+---------
+
+The derivative is filled before its last timing repair. Keep-outs are
+drawn from the timing of the routed design without fill, as for the block
+(``--same-layer 0.6 --stack-setup 0.5``: 180 endpoints, 1,743 nets, 41,631
+rectangles). The routed design is filled (``8_fill``) and extracted with
+the fill, and the repair times the routed design with that extraction. It
+aims setup at 0.35 ns from failing, because with only a repair of what
+fails, four setup endpoints kept 0.21 to 0.27 ns and lost 12.5 to 23.1 ps
+to the fill, most of it on their clock branches. The repaired design is
+filled again from its own keep-outs (``11_fill``), as the block is. All of
+it ran at commit ``a727806``.
+
+6.2 Fill over the SRAMs
+-----------------------
+
+The SRAMs' datasheets give their metal as up to Metal4 ("Metal usage is up
+to M4"), their abstracts obstruct Metal1 to Metal4 and their layouts hold
+no Metal5 or TopMetal1, and nothing in their documentation forbids metal
+above them. The derivative therefore keeps fill 1 um off the SRAM outlines
+on Metal1 to Metal4 only, and fills Metal5 and TopMetal1 over them as over
+the rest of the die. The fill of ``11_fill`` is given below.
+
+=========== ========== ================ ===================== ===================
+Layer       Shapes     Area (um2)       Of the die            Over the SRAMs
+=========== ========== ================ ===================== ===================
+Metal1      77,998     652,786          14.75%                none
+Metal2      155,901    927,094          20.95%                none
+Metal3      99,598     711,465          16.08%                none
+Metal4      113,048    1,034,060        23.37%                none
+Metal5      126,477    1,509,508        34.11%                564,051 um2 (60.1%)
+TopMetal1   17,537     861,300          19.47%                203,725 um2 (21.7%)
+Activ       5,575      64,447           1.46%                 none
+GatPoly     5,575      39,025           0.88%                 none
+=========== ========== ================ ===================== ===================
+
+6.3 Timing with the fill
+------------------------
+
+The repair resized 22 cells on the 7 endpoints below 0.35 ns, and the
+router left no marker. ``make DESIGN=l4 fill-timing`` then passed: every
+slack stays positive with the fill, and none of 44,258 endpoint checks
+that keeps less than 0.3 ns of setup or 0.1 ns of hold loses more than
+10 ps. 1,333 checks lose more, up to 229.1 ps, all with at least 0.19 ns
+left.
+
+======== ======== ========= ========= ========= ========= =========
+Mode     Corner   Setup     Filled    Hold      Filled    Source
+======== ======== ========= ========= ========= ========= =========
+func     slow     +0.3611   +0.3564   +0.2175   +0.2133   flow
+func     fast     +3.1840   +3.1471   +0.0650   +0.0640   flow
+shift    slow     +16.7289  +16.5688  +0.2175   +0.2133   flow
+shift    fast     +20.7476  +20.7068  +0.0650   +0.0640   flow
+======== ======== ========= ========= ========= ========= =========
+
 6 Open Items
 ============
 
-The derivative is placed and routed without fill. Its fill, with Metal5
-and TopMetal1 over the SRAMs and the timing repair after it, its hand-off
-views, its density run, the own checks on its final layout (target checks,
-fill, fill timing) and its whole sign-off under the release bars are not
-yet built or run. The sign-off figures of section 4 come from a partial
-run on the design without fill, and are no sign-off.
+The sign-off figures of section 4 come from a partial run on the design
+without fill, and are no sign-off. The whole sign-off of the filled
+design, its density run and its own checks are given in section 7.
