@@ -847,7 +847,8 @@ signoff-fill-checks: views-frozen signoff-eco-files
 # build after it (L4_OPTIONS=--release). The machine's memory in use is
 # logged every 30 s, and the peak and the wall time come at the end.
 L4_OPTIONS ?= --record
-L4_PARTS   := $(TOP) density_$(TOP) checks_$(TOP)
+L4_RUN     := $(TOP)$(if $(findstring --release,$(L4_OPTIONS)),_release)
+L4_PARTS   := $(L4_RUN) density_$(TOP) checks_$(TOP)
 
 .PHONY: signoff-l4 signoff-derivative signoff-design signoff-design-density signoff-design-checks
 
@@ -871,8 +872,8 @@ signoff-derivative:
 	exit $$status
 
 signoff-design: $(GDS) views-frozen
-	signoff run signoff/$(TOP).toml $(L4_OPTIONS) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP); \
-	    echo $$? > build/signoff/$(TOP).status
+	signoff run signoff/$(TOP).toml $(L4_OPTIONS) -j $(SIGNOFF_JOBS) --out build/signoff/$(L4_RUN); \
+	    echo $$? > build/signoff/$(L4_RUN).status
 
 signoff-design-density: $(GDS)
 	signoff run signoff/$(TOP)_density.toml --only drc -j $(DENSITY_JOBS) --out build/signoff/density_$(TOP); \
