@@ -322,9 +322,42 @@ shift    slow     +16.7289  +16.5688  +0.2175   +0.2133   flow
 shift    fast     +20.7476  +20.7068  +0.0650   +0.0640   flow
 ======== ======== ========= ========= ========= ========= =========
 
-6 Open Items
+7 Base Designs
+==============
+
+The derivative shares the flow's scripts with the block, and several of
+them changed for it (the synthesis script, the flow's set-up, floorplan,
+extraction, repair and fill scripts, the GDS merge and the views). Each
+change keeps the block's path as it was. To show that, the block and its
+ECO were rebuilt with these scripts on the working build: ``make fill``
+with 8 threads from synthesis (19:19 to 19:34 UTC, scripts of commit
+``a727806``), then ``make gds eco-gds`` (18 min 50 s, commit ``1111110``,
+the same scripts). ``make base-compare`` then compared the results with
+release 1.2's, which ``runs/base_results_12.txt`` holds from the build of
+``8b3e628``.
+
+=================================== =====================================
+Result                              Against release 1.2
+=================================== =====================================
+synthesized netlist                 equal, byte for byte
+frozen design, routed DEF           equal, byte for byte
+frozen design, filled DEF           equal, byte for byte
+ECO, routed DEF                     equal, byte for byte
+ECO, filled DEF                     equal, byte for byte
+frozen design, GDS                  equal by content (16,790,873 records)
+ECO, GDS                            equal by content (18,392,470 records)
+=================================== =====================================
+
+The GDS files are compared by ``scripts/gds_hash.py``, which hashes every
+record with the time stamps of the library and structure headers set to
+zero. ``tests/gds/gds_hash_check.py`` shows that two streams of one layout
+written a second apart hash alike, and that a moved box or a stream cut
+short do not. This rebuild is not the release's: the release commit must
+be rebuilt and compared again.
+
+8 Open Items
 ============
 
 The sign-off figures of section 4 come from a partial run on the design
 without fill, and are no sign-off. The whole sign-off of the filled
-design, its density run and its own checks are given in section 7.
+design, its density run and its own checks are given in section 9.
