@@ -179,8 +179,8 @@ R2-6         passes      test=audio, test=host; bench assertion that each word t
 FR-1 to FR-3 fixed       specification, sections 7 and 9.2; floorplan check
 L4-1         passes      routed derivative (flow's extraction): the vector steer reaches 386 endpoints,
                          worst setup +0.724 ns, against 194 and +1.158 ns at LANES 2; placed setup
-                         +0.172 ns; sign-off's setup of the routed design +0.250 ns
-                         (runs/derivative_l4.rst, section 4)
+                         +0.172 ns; sign-off's setup of the filled design +0.416 ns in the whole
+                         run of a727806's build (runs/derivative_l4.rst, sections 4 and 8)
 L4-2         passes      load_mac_loop.S: 122 and 98 cycles, no stall, at LANES 2 and 4; one stall a
                          pass (146 cycles) with the bad input; test=fir 7.9896 MACs per cycle at LANES 4
 L4-3         passes      flow extracts with sign-off's settings; hold within 8 ps and setup 0 to 104 ps

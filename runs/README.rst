@@ -59,4 +59,12 @@ c4dfc75    2 (ECO)   release 1.2: ECO,   --      --        --      --        -- 
                      filled GDS,                                                                ``fill.rst``,
                      sign-off, record,                                                          ``fill_cause_onagadori_dsp_eco.txt``
                      release
+40f4d68    4 (L4)    derivative: first   +0.250  0         +0.065  0         0     --           ``derivative_l4.rst``
+                     routing, no fill;                                                          (sections 4, 5)
+                     sign-off slack
+a727806    4 (L4)    derivative: filled  +0.416  0         +0.065  0         0     2.09         ``derivative_l4.rst``
+                     before repair,                                                             (sections 6, 8),
+                     GDS, sign-off,                                                             ``l4_signoff.txt``
+                     record (working
+                     build)
 ========== ========= =================== ======= ========= ======= ========= ===== ============ =============================

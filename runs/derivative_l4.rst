@@ -355,9 +355,67 @@ written a second apart hash alike, and that a moved box or a stream cut
 short do not. This rebuild is not the release's: the release commit must
 be rebuilt and compared again.
 
-8 Open Items
+8 Whole Sign-Off
+================
+
+``make signoff-l4 L4_OPTIONS=--record`` ran on the working build of commit
+``a727806`` with 8 threads (19:16 to 22:11 UTC, 10,472 s, the views
+included). Its three parts ran side by side, and ``runs/l4_signoff.txt``
+holds their lines.
+
+=================================== ==================================================
+Part                                Result
+=================================== ==================================================
+whole sign-off with ``--record``    SIGNOFF PASS, 29 passed, every DRC deck with the
+(``signoff/onagadori_dsp_l4.toml``) kit's extra rules; 17 figures written to
+                                    ``runs/signoff.csv`` beside the block's unchanged rows
+density run                         every density rule passes but TopMetal2's minimum
+(``--only drc``)                    (``runs/density_onagadori_dsp_l4.txt``); exit 1,
+                                    because that row was added to ``signoff/pending``
+                                    after the run had started
+own checks of the final layout      all pass: floorplan 115, check_flow 18, scan flush,
+                                    reset, target checks 10, four-state bench 12 of 12,
+                                    equivalence of the routed netlist, views 13, fill,
+                                    fill timing, banned cells, each bad input caught
+peak memory in use                  35.8 GB at 19:51, no swap
+=================================== ==================================================
+
+The main figures against the block's release 1.2 run are below
+(``runs/compare_onagadori_dsp_l4.txt``). Sign-off's extraction leaves the
+fill out, so its slacks hold none. Its worst setup, +0.416 ns, is above
+the flow's +0.361 ns, as section 5 leads one to expect. The worst paths
+are in ``runs/worst_paths_onagadori_dsp_l4.txt``.
+
+=========================== ============== ==============
+Figure                      Block          Derivative
+=========================== ============== ==============
+synthesized cells           94,732         118,317
+placed cells                108,872        133,871
+cell area (um2)             1,553,939      2,086,458
+die area (um2)              3,664,449      4,424,832
+utilization (%)             69.61          69.82
+setup slack (ns)            +0.109         +0.416
+hold slack (ns)             +0.026         +0.065
+power at the workload (mW)  40.4           46.8
+static IR drop (%)          0.081          0.132
+wire length (um)            6,059,912      7,631,583
+MACs per cycle              3.9948         7.9896
+=========================== ============== ==============
+
+This run is no release. It ran on the working build rather than from a
+clean checkout, and the release bars have not run. Sign-off refuses
+``--record`` together with ``--release``, so the release run must write
+the record in one whole run and run the release bars on the same build
+after it.
+
+9 Open Items
 ============
 
-The sign-off figures of section 4 come from a partial run on the design
-without fill, and are no sign-off. The whole sign-off of the filled
-design, its density run and its own checks are given in section 9.
+- The release run: ``make signoff-l4`` from a clean checkout, then the
+  release bars on that build (``make DESIGN=l4 signoff-design
+  L4_OPTIONS=--release``). The first took about 3 h here, and the second
+  comes after it.
+- The base designs' rebuild at the release commit, compared with
+  ``make base-compare``.
+- The memory arrangement of ``make signoff`` for the base designs has not
+  been measured by a run.

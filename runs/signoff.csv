@@ -33,3 +33,20 @@ onagadori_dsp_eco,setup_slack_ns,0.02554
 onagadori_dsp_eco,synth_cells,94732
 onagadori_dsp_eco,timed_endpoints,68180
 onagadori_dsp_eco,wire_length_um,6.31466e+06
+onagadori_dsp_l4,bench_cycles,30373
+onagadori_dsp_l4,bench_fir_macs_per_cycle,7.9896
+onagadori_dsp_l4,bench_mac_lanes,4
+onagadori_dsp_l4,cell_area_um2,2.08646e+06
+onagadori_dsp_l4,core_area_um2,4.33148e+06
+onagadori_dsp_l4,die_area_um2,4.42483e+06
+onagadori_dsp_l4,excepted_endpoints,178
+onagadori_dsp_l4,exceptions,9
+onagadori_dsp_l4,hold_slack_ns,0.065241
+onagadori_dsp_l4,mac_efficiency,0.9987
+onagadori_dsp_l4,max_delays_ns,8
+onagadori_dsp_l4,period_ns,8
+onagadori_dsp_l4,power_mw,46.8376
+onagadori_dsp_l4,setup_slack_ns,0.415498
+onagadori_dsp_l4,synth_cells,118317
+onagadori_dsp_l4,timed_endpoints,80140
+onagadori_dsp_l4,wire_length_um,7.63158e+06
