@@ -70,3 +70,9 @@ routed check and equivalence        18 of 18 and equal, in each design
 
 CI stays inside its aim of 30 minutes with both designs. The log gives no
 time for the other parts.
+
+A second run, of commit ``353a8d5``, where the derivative's flow fills its
+routed design and repairs with the fill's extraction before check_flow and
+the equivalence proof, took 1,357 s (22 min 37 s) from 22:15 to 22:38 UTC,
+exit 0, with 18.2 GB of memory at its peak. A whole sign-off's last deck
+shared the machine for its first minutes.
