@@ -181,8 +181,10 @@ Each reset is active low, asynchronous at its pin and synchronized in its
 own domain by two flops. Both clocks must run while both resets are held
 low at power-up, because the reset sequencer and the FIFO pointers are
 cleared through their own clocks. A reset of either domain alone is allowed
-at any time. The table gives what each reset does (interface specification,
-section 2).
+at any time, but ``host_clk`` must run from the fall of ``rst_n`` until the
+core has left reset, because the core reset waits for the host side's
+acknowledgement. The table gives what each reset does (interface
+specification, section 2).
 
 ============== ============ ==================================================================
 Reset          Clock        Effect

@@ -64,7 +64,8 @@ within the input budget.
 the core side of the host link and the status outputs. ``host_clk`` clocks
 only the host side of the two host FIFOs and the host-side framer. Words
 cross between the clocks through the receive and transmit FIFOs, eight
-32-bit words each.
+32-bit words each. Either clock may run below its rated frequency, in any
+ratio to the other.
 
 2.2 Core reset alone
 --------------------
@@ -89,16 +90,21 @@ level held for at least two ``clk`` periods is always seen. The sequence is:
    sends a VOID packet (section 5.3). The core then sends a STATUS packet
    with bit 8 set.
 
+``host_clk`` must run from the fall of ``rst_n`` until the core has left
+reset, because the core reset waits for the host side's acknowledgement.
+
 A core reset clears the program counter, both loop stacks, the register
-files, the accumulators, the pointers, the counters, the audio FIFOs and the
-mailbox FIFO, and leaves the core halted with cause 0. It leaves program and
-data memory as they were, and changes no word in them.
+files, the accumulators, the pointers, the counters, the audio FIFOs, the
+mailbox FIFO and the IRQ register, and leaves the core halted with cause 0.
+It leaves program and data memory as they were, and changes no word in
+them.
 
 2.3 Host reset alone
 --------------------
 
 ``host_rst_n`` is sampled by a two-flop synchronizer at ``host_clk`` at both
-edges. While the host side is in reset, ``host_rx_ready`` and
+edges. A low level held for at least two ``host_clk`` periods is always
+seen. While the host side is in reset, ``host_rx_ready`` and
 ``host_tx_valid`` are low. The reset crosses to the core side, which clears
 its side of both FIFOs, drops the rest of a packet that it was sending, and
 returns its receive engine to the state in which it discards words until the
@@ -138,9 +144,9 @@ is 0 in functional mode.
 
 After a core reset the core is halted. The host loads the program and data,
 writes START_PC and sets CONTROL bit 0. The core flushes its fetch path,
-clears the counters and its error state, and runs from START_PC until an
-``ebreak``, an error or a stop request. It then halts, and a STATUS packet is
-sent. The halt cause is given in the table below.
+clears the counters, both loop stacks and its error state, and runs from
+START_PC until an ``ebreak``, an error or a stop request. It then halts, and
+a STATUS packet is sent. The halt cause is given in the table below.
 
 ===== ==================================================
 Cause Meaning
@@ -156,9 +162,10 @@ Cause Meaning
 
 On a stop request the core fetches nothing new, completes the instructions
 already issued, and halts with HALT_PC at the first instruction not
-completed. An issued access that waits on an I/O register keeps waiting, so
-a stop during a load from an empty FIFO completes only when a word arrives
-or the core is reset.
+completed. An instruction that halts the core while a stop completes the
+issued instructions gives its own cause. An issued access that waits on an
+I/O register keeps waiting, so a stop during a load from an empty FIFO
+completes only when a word arrives or the core is reset.
 
 4 Data space
 ============
@@ -238,8 +245,9 @@ CONTROL run while running, stop while halted   no effect
 5.1 Header
 ----------
 
-Every packet is a header word and its payload words. The header format is
-given below.
+Every packet is a header word and its payload words. The rate at which the
+link takes and sends words is free, and valid and ready pace every transfer.
+The header format is given below.
 
 ======= =========== ==========================================================
 Bits    Field       Meaning
@@ -250,10 +258,11 @@ Bits    Field       Meaning
 15:0    address     first register, instruction or word index
 ======= =========== ==========================================================
 
-A header with another marker or an unknown type is a protocol error: the
-receive engine sends a STATUS packet with bit 10 set and discards words until
-the RESYNC word. After either reset the receive engine also discards words
-until the RESYNC word.
+A header with another marker or an unknown type is a protocol error, and so
+is a type 0 header other than 0xA000_0000. The receive engine then sends a
+STATUS packet with bit 10 set and discards words until the RESYNC word.
+After either reset the receive engine also discards words until the RESYNC
+word.
 
 5.2 Host to core
 ----------------
@@ -264,13 +273,16 @@ Packet       Type  Length         Payload    Action
 RESYNC       0x0   0              --         the word 0xA000_0000; no action
 CFG_WRITE    0x1   N              N words    writes configuration registers from ``address``
 CFG_READ     0x2   N              --         replied by CFG_DATA with N registers from ``address``
-PROGRAM      0x3   N              N words    writes instructions from index ``address`` (0 to 2047,
-                                             wrapping); only while halted
+PROGRAM      0x3   N              N words    writes instructions from index ``address``; only while
+                                             halted
 DATA_WRITE   0x4   N              N words    writes data words from word index ``address`` (0 to 2047
-                                             X memory, 2048 to 4095 Y memory, wrapping)
+                                             X memory, 2048 to 4095 Y memory)
 DATA_READ    0x5   N              --         replied by DATA_DATA with N words from ``address``
 MAILBOX      0x6   N              N words    pushed into the mailbox input FIFO in order
 ============ ===== ============== ========== ==========================================================
+
+The address is taken modulo 2,048 for PROGRAM and modulo 4,096 for
+DATA_WRITE and DATA_READ.
 
 5.3 Core to host
 ----------------
@@ -287,36 +299,47 @@ VOID         0xC   0       the packet before it was cut by a core reset and comp
 ============ ===== ======= =================================================================
 
 Replies and mailbox packets leave in the order in which their requests
-reached the core. A STATUS packet is sent when the core leaves reset (bit
-8), when it halts, after a refused packet (bit 9) and after a protocol error
-(bit 10). The address field is 2 in a STATUS header and 0 in MAILBOX and
-VOID headers, so these headers are 0xA801_0002, 0xAB01_0000 and
-0xAC00_0000.
+reached the core. A halt's STATUS packet follows the MAILBOX packets of
+every MBOX_OUT write before the halting instruction, and can follow a reply
+that already reads the halt. A STATUS packet is sent when the core leaves
+reset (bit 8), when it halts, after a refused packet (bit 9) and after a
+protocol error (bit 10).
+
+A reply's header carries the address field of its request. The address
+field is 2 in a STATUS header and 0 in MAILBOX and VOID headers, so these
+headers are 0xA801_0002, 0xAB01_0000 and 0xAC00_0000.
 
 After a core reset the host must wait for the STATUS packet with bit 8
 before it sends the RESYNC word, because words that it sends earlier can
 be taken while the host side is still closing and are discarded. After a
 host reset, replies to requests that reached the core before the reset are
 dropped, while STATUS and MAILBOX packets that had not started are kept and
-sent once the host side reopens.
+sent once the host side reopens. A packet has started once the core side has
+begun to write it into the transmit FIFO, a wait for room there included. A
+host reset loses it and the packets already in that FIFO.
 
 5.4 Configuration registers
 ---------------------------
 
-The configuration registers are reached by CFG_WRITE and CFG_READ. Other
-indices read as 0 and ignore writes.
+The configuration registers are reached by CFG_WRITE and CFG_READ. Indices
+count on 16 bits, so a packet that runs past 0xFFFF continues at index 0.
+Other indices read as 0 and ignore writes.
 
 ===== ========== ===== ====================================================================
 Index Name       Dir   Function
 ===== ========== ===== ====================================================================
 0     CONTROL    R/W   bit 0: write 1 to start a run while halted, 0 to stop a run; reads
-                       1 while running
+                       1 while running; other bits read as 0
 1     START_PC   R/W   bits 12:2, the byte address of the first instruction; 0 after a
                        core reset, other bits read as 0
 2     STATUS     R     the status word below
 3     HALT_PC    R     bits 12:2, the address of the instruction at which the core halted;
                        0 after a core reset, other bits read as 0
 ===== ========== ===== ====================================================================
+
+The words of a CFG_WRITE are written in index order, each taking effect when
+written, so a start in the same packet uses START_PC as it was before the
+packet.
 
 The STATUS word is given below. Bits 8 to 10 are set only in the STATUS
 packet that reports the event. Bits 7:4 hold the cause of the last halt
@@ -328,7 +351,7 @@ Bits   Meaning
 ====== ====================================================
 0      running
 1      halted
-2      error (halt cause 2 to 5)
+2      error (halted with cause 2 to 5)
 3      IRQ register bit 0
 7:4    halt cause
 8      this packet follows a core reset

@@ -12,8 +12,8 @@ Onagadori-DSP Instruction Set
 The core executes RV32IM in machine mode and a set of DSP operations under
 the four custom major opcodes. Instructions are 32 bits wide and are fetched
 from a program space of 2,048 instructions (byte addresses 0x0000 to 0x1FFF).
-Loads and stores address a separate data space (section 6 of the interface
-specification). ``LANES`` is the number of 16-bit lanes in a vector and in
+Loads and stores address a separate data space (interface specification,
+section 4). ``LANES`` is the number of 16-bit lanes in a vector and in
 each MAC unit (2 as built, 2 to 6 supported).
 
 The architectural state is listed in the table below.
@@ -24,8 +24,8 @@ State          Size                             Notes
 ``x0``-``x31`` 32 x 32 bits                     ``x0`` reads as zero
 ``v0``-``v15`` 16 x (16 x ``LANES``) bits       lane *i* is bits [16i+15:16i]
 ``a0``-``a3``  4 x ``LANES`` x 40 bits          ``a0``, ``a1`` in MAC unit 0, ``a2``, ``a3`` in MAC unit 1
-``p0``-``p7``  8 pointers of five fields        address, step, base, length, mode (section 5)
-loop stack     4 levels of start, end, count    section 6
+``p0``-``p7``  8 pointers of five fields        address, step, base, length, mode (section 4.2)
+loop stack     4 levels of start, end, count    section 5
 ``pc``         13 bits                          byte address, a multiple of 4
 counters       ``mcycle``, ``minstret``         64 bits each, read-only
 ============== ================================ ==========================================
@@ -54,16 +54,21 @@ load or store outside the map      the core halts (cause 4)
 jump or taken branch to a          the core halts (cause 3)
 misaligned target
 jump or branch beyond 0x1FFF       the target wraps modulo 0x2000
+execution past 0x1FFC              continues at 0x0000; the link of a jump at 0x1FFC is
+                                   0x0000
 ================================== ==========================================================
 
-``mcycle`` counts every ``clk`` cycle from the start of a run (section 7)
-to its halt. ``minstret`` counts the instructions that complete in the same
-interval, so a read returns the number of instructions before it in program
-order. Both are cleared at each start. An instruction that halts the core
-changes no state (a MAC with a faulting load neither accumulates nor moves
-its pointer), is not counted in ``minstret``, and no instruction after it
-changes any state. A misaligned access (cause 3) is reported ahead of an
-access outside the map or of the wrong size (cause 4).
+``mcycle`` counts every ``clk`` cycle from the start of a run (interface
+specification, section 3) to its halt. ``minstret`` counts the instructions
+that complete in the same interval, so a read returns the number of
+instructions before it in program order. Both are cleared at each start.
+Both counters are read in stage E1, so a read leaves out a stall that an
+older instruction takes after the read has passed E1, such as a wait on an
+I/O register. An instruction that halts the core changes no state (a MAC
+with a faulting load neither accumulates nor moves its pointer), is not
+counted in ``minstret``, and no instruction after it changes any state. A
+misaligned access (cause 3) is reported ahead of an access outside the map
+or of the wrong size (cause 4).
 
 3 DSP instruction formats
 =========================
@@ -182,6 +187,8 @@ funct3 funct7  Assembler                    Fields and operation
 101    --      ``loopi count, end``         count = bits 19:15 and 11:7 (0 to 1023); bits 31:20 = end offset
 ====== ======= ============================ =================================================================
 
+Bits that an operation does not use must be 0.
+
 The pointer fields written by ``pset`` are: 0 address, 1 step, 2 base,
 3 length, 4 mode. Each holds the low 16 bits of ``x[rs1]`` (mode the low 2
 bits). ``pget`` zero-extends the address. The count of ``loopi`` is bits 19:15
@@ -206,8 +213,8 @@ of its first ``LANES`` - 1 samples behind its end.
 4.2 Post-modify
 ---------------
 
-After the access the pointer's address is updated by its mode. All
-arithmetic is on 16 bits. ``offset = address - base``.
+After the access the pointer's address is updated by its mode, with
+``offset = address - base``. Addresses and offsets are 16 bits wide.
 
 ===== ============ ====================================================================
 Mode  Name         New address
@@ -220,8 +227,9 @@ Mode  Name         New address
                    bits above n-1 of the offset are cleared
 ===== ============ ====================================================================
 
-The offset is taken as an unsigned 16-bit number, so a pointer outside
-its buffer is reduced once and may stay outside. A bit-reversed pointer with
+In modulo mode ``offset + step`` is formed in full, with the offset unsigned
+and the step signed, reduced once, and then cut to 16 bits. A pointer
+outside its buffer may therefore stay outside. A bit-reversed pointer with
 a length of 0 is left at the base. A pointer's new address is visible to
 the next instruction that uses the pointer, in either slot, with no stall.
 
@@ -250,7 +258,8 @@ the next instruction that uses the pointer, in either slot, with no stall.
   core with cause 5.
 
 The body of a loop can be one instruction. Loops cost no cycle at a
-loop-back. Entering a loop costs the refetch in section 8.
+loop-back. Entering a loop costs the refetch of the block specification,
+section 3. Which instructions of a body pair after that refetch is free.
 
 6 Pairing and issue
 ===================

@@ -252,8 +252,8 @@ placement, no chain ends on the first stage of a synchronizer, and
 
 Clock gates are ``dsp_clock_gate`` around ``sg13g2_slgcp_1`` with the scan
 enable tied to ``scan_en``. They gate the write clocks of the register files
-and the pointer file, each MAC unit, the shifter/ALU, the multiply/divide
-unit and the FIFOs.
+and the pointer file, each MAC unit, the data banks' capture registers and
+the FIFOs. The shifter/ALU and the multiply/divide unit have none.
 
 9 Floorplan
 ===========
