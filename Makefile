@@ -726,7 +726,7 @@ ci-early: $(FLOW)/5_place.odb
 
 # The project's own layout and simulation checks, each with its bad input
 ci-checks: check check_selftest check_flow_selftest scan-sim scan-sim-selftest reset-sim reset-sim-selftest \
-           bench-4state bench-4state-selftest unit-selftest
+           bench-4state bench-4state-selftest bench-faults-selftest unit-selftest
 
 # The parts run side by side: the function checks and the unit benches
 # beside the flow, the early run and the placed checks as soon as placement
@@ -754,7 +754,8 @@ ci-design: unit ci-bench ci-flow ci-early ci-checks derive-check derive-check-se
 signoff-checks: $(FLOW)/10_final.odb views-frozen
 	@status=0; \
 	for target in check check_selftest check_flow scan-sim-final reset-sim reset-sim-selftest \
-	              target-checks-final target-checks-selftest bench-4state equiv_routed views-selftest; do \
+	              target-checks-final target-checks-selftest bench-4state bench-faults-selftest equiv_routed \
+	              views-selftest; do \
 	    $(MAKE) --no-print-directory $$target || { echo "signoff-checks: FAIL $$target"; status=1; }; \
 	done; \
 	exit $$status
@@ -882,8 +883,8 @@ signoff-design-density: $(GDS)
 signoff-design-checks: $(FLOW)/11_fill.odb views-frozen
 	@status=0; \
 	for target in check check_selftest check_flow scan-sim-final reset-sim reset-sim-selftest \
-	              target-checks-final target-checks-selftest bench-4state equiv_routed views-selftest \
-	              fill-check fill-check-selftest fill-timing banned-cells banned-cells-selftest; do \
+	              target-checks-final target-checks-selftest bench-4state bench-faults-selftest equiv_routed \
+	              views-selftest fill-check fill-check-selftest fill-timing banned-cells banned-cells-selftest; do \
 	    $(MAKE) --no-print-directory $$target BANNED_DEF=$(FLOW)/11_fill.def || \
 	        { echo "signoff-checks: FAIL $$target"; status=1; }; \
 	done; \

@@ -211,6 +211,8 @@ Address Name       Dir   Function
 
 Each audio FIFO and the mailbox input FIFO hold eight words. A waiting
 access stalls the pipeline until it completes, and completes exactly once.
+A mailbox word from the host that finds MBOX_IN full waits or is discarded
+as section 4.3 gives.
 
 4.3 Requests that meet
 ----------------------
@@ -233,11 +235,23 @@ host write and core access to one word         the order is free
 load from an empty FIFO, store to a full FIFO  the core waits
 audio input port with its FIFO full            ``aud_in*_ready`` is low
 audio output FIFO empty                        ``aud_out*_valid`` is low
-mailbox packet with MBOX_IN full               the receive engine waits, and ``host_rx_ready``
-                                               falls once the receive FIFO fills
+mailbox packet with MBOX_IN full               the receive engine waits while the core runs, for
+                                               at most 65,536 ``clk`` cycles, and
+                                               ``host_rx_ready`` falls once the receive FIFO
+                                               fills; a word that finds MBOX_IN full while the
+                                               core is halted or after that wait is discarded
+                                               with the rest of the packet, and a STATUS packet
+                                               with bit 9 follows the packet
 PROGRAM packet while the core is not halted    refused: payload discarded, STATUS sent with bit 9
 CONTROL run while running, stop while halted   no effect
 ============================================== ==================================================
+
+In this table the core counts as running from the CFG_WRITE word that
+starts a run. A mailbox word whose wait is ended by a halt is discarded with
+the rest of its packet as well, so the words that reach MBOX_IN are always
+the first words of the packet. The STATUS packet that follows a packet with
+a discarded word is sent when the packet's last word has been taken off the
+link, in the order of replies (section 5.3).
 
 5 Host link packets
 ===================
@@ -278,7 +292,8 @@ PROGRAM      0x3   N              N words    writes instructions from index ``ad
 DATA_WRITE   0x4   N              N words    writes data words from word index ``address`` (0 to 2047
                                              X memory, 2048 to 4095 Y memory)
 DATA_READ    0x5   N              --         replied by DATA_DATA with N words from ``address``
-MAILBOX      0x6   N              N words    pushed into the mailbox input FIFO in order
+MAILBOX      0x6   N              N words    pushed into the mailbox input FIFO in order, or as
+                                             section 4.3 gives while it is full
 ============ ===== ============== ========== ==========================================================
 
 The address is taken modulo 2,048 for PROGRAM and modulo 4,096 for
@@ -302,8 +317,8 @@ Replies and mailbox packets leave in the order in which their requests
 reached the core. A halt's STATUS packet follows the MAILBOX packets of
 every MBOX_OUT write before the halting instruction, and can follow a reply
 that already reads the halt. A STATUS packet is sent when the core leaves
-reset (bit 8), when it halts, after a refused packet (bit 9) and after a
-protocol error (bit 10).
+reset (bit 8), when it halts, after a refused packet or a MAILBOX packet
+that lost words (bit 9) and after a protocol error (bit 10).
 
 A reply's header carries the address field of its request. The address
 field is 2 in a STATUS header and 0 in MAILBOX and VOID headers, so these

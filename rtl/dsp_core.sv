@@ -877,7 +877,11 @@ module dsp_core
       next_index_q <= start_index;
     end else if (advance) begin
       if (younger_proceeds) begin
-        next_index_q <= commit_loop_back[1] ? commit_start[1] : next_sequential[younger_slot];
+        if (redirect_request[younger_slot]) begin
+          next_index_q <= redirect_index;
+        end else begin
+          next_index_q <= commit_loop_back[1] ? commit_start[1] : next_sequential[younger_slot];
+        end
       end else if (older_proceeds) begin
         if (redirect_request[older_slot]) begin
           next_index_q <= redirect_index;

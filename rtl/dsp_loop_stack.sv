@@ -141,6 +141,7 @@ module dsp_loop_stack
   // Fetch-side stack
   // --------------------------------------------------------------------------
   logic [1:0] fetch_top;
+  logic       decremented_q;
 
   assign fetch_top       = 2'(depth_q - 3'd1);
   assign fetch_depth     = depth_q;
@@ -166,10 +167,14 @@ module dsp_loop_stack
     end else begin
       if (restore) begin
         depth_q <= restore_depth + 3'(restore_push);
+        // A level that was waiting for its count keeps what arrived since.
+        // Only the fetch one cycle back can have decremented such a level,
+        // and that fetch is discarded, so its decrement is given back.
         for (int level = 0; level < LOOP_LEVELS; level++) begin
-          // A level that was waiting for its count keeps what arrived since
           if (restore_counts[level].known) begin
             counts_q[level] <= restore_counts[level];
+          end else if (decremented_q && (2'(level) == fetch_top)) begin
+            counts_q[level].count <= fetch_top_count.count + 16'd1;
           end
         end
         if (restore_push) begin
@@ -184,6 +189,14 @@ module dsp_loop_stack
       if (deliver) begin
         counts_q[deliver_level] <= '{known: 1'b1, count: deliver_count};
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decremented_q <= 1'b0;
+    end else begin
+      decremented_q <= fetch_decrement;
     end
   end
 

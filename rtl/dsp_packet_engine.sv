@@ -82,6 +82,10 @@ module dsp_packet_engine #(
 
   localparam logic [15:0] STATUS_ID = 16'h0DA5;
 
+  // Longest wait of a mailbox word for room in MBOX_IN, in clk cycles
+  localparam int MAILBOX_WAIT_CYCLES = 65536;
+  localparam int MAILBOX_WAIT_BITS   = $clog2(MAILBOX_WAIT_CYCLES);
+
   function automatic logic [31:0] header(input logic [3:0] kind, input logic [7:0] length,
                                          input logic [15:0] address);
     return {MARKER, kind, length, address};
@@ -138,6 +142,7 @@ module dsp_packet_engine #(
 
   logic           run_start_q;
   logic           run_stop_q;
+  logic           core_halted;
   logic [10:0]    start_index_q;
   logic           load_valid_q;
   logic [10:0]    load_index_q;
@@ -148,6 +153,10 @@ module dsp_packet_engine #(
   logic           halt_pending_q;
   logic           mailbox_pending_q;
   logic [31:0]    mailbox_word_q;
+  logic [MAILBOX_WAIT_BITS-1:0] mailbox_wait_q;
+  logic           mailbox_wait_over;
+  logic           mailbox_drop_q;
+  logic           mailbox_discard;
 
   writer_state_t  writer_state_q;
   logic           writer_reply_q;
@@ -236,9 +245,19 @@ module dsp_packet_engine #(
     endcase
   end
 
+  // The run control leaves its halted state a cycle after run_start, so a
+  // start in flight counts as running wherever the engine looks at halted.
+  assign core_halted = halted && !run_start_q;
+
   // A run may not start before the last halt has its STATUS packet, so that
   // every halt is reported once with its own cause.
   assign start_blocked = halt_pending_q || halt_event;
+
+  // A mailbox word that finds MBOX_IN full is dropped with the rest of its
+  // packet once the core is halted or its wait runs out, so that the link
+  // can never wait for ever.
+  assign mailbox_wait_over = mailbox_wait_q == MAILBOX_WAIT_BITS'(MAILBOX_WAIT_CYCLES - 1);
+  assign mailbox_discard   = mailbox_drop_q || (!mailbox_in_ready && (core_halted || mailbox_wait_over));
 
   // ==========================================================================
   // Receive engine
@@ -255,13 +274,13 @@ module dsp_packet_engine #(
           consume = 1'b1;
         end
         R_CFG_WRITE: begin
-          consume = !(address_q == CFG_CONTROL && word_q[0] && halted && start_blocked);
+          consume = !(address_q == CFG_CONTROL && word_q[0] && core_halted && start_blocked);
         end
         R_DATA_WRITE: begin
           consume = !access_busy_q && count_q != 8'd0;
         end
         R_MAILBOX: begin
-          consume = mailbox_in_ready;
+          consume = mailbox_in_ready || mailbox_discard;
         end
         default: begin
           consume = 1'b0;
@@ -272,7 +291,7 @@ module dsp_packet_engine #(
 
   assign issue_write = receive_state_q == R_DATA_WRITE && consume;
 
-  assign mailbox_in_valid = receive_state_q == R_MAILBOX && word_valid_q && !link_clear;
+  assign mailbox_in_valid = receive_state_q == R_MAILBOX && word_valid_q && !link_clear && !mailbox_drop_q;
   assign mailbox_in_data  = word_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -291,6 +310,7 @@ module dsp_packet_engine #(
       load_valid_q    <= 1'b0;
       load_index_q    <= '0;
       load_data_q     <= '0;
+      mailbox_drop_q  <= 1'b0;
     end else begin
       run_start_q  <= 1'b0;
       run_stop_q   <= 1'b0;
@@ -333,7 +353,7 @@ module dsp_packet_engine #(
                     receive_state_q <= R_REPLY;
                   end
                   TYPE_PROGRAM: begin
-                    if (!halted) begin
+                    if (!core_halted) begin
                       if (word_length == 8'd0) begin
                         status_event_q  <= EVENT_REFUSED;
                         status_next_q   <= R_HEADER;
@@ -355,6 +375,7 @@ module dsp_packet_engine #(
                     receive_state_q <= R_REPLY;
                   end
                   TYPE_MAILBOX: begin
+                    mailbox_drop_q <= 1'b0;
                     if (word_length != 8'd0) begin
                       receive_state_q <= R_MAILBOX;
                     end
@@ -370,8 +391,8 @@ module dsp_packet_engine #(
           R_CFG_WRITE: begin
             if (consume) begin
               if (address_q == CFG_CONTROL) begin
-                run_start_q <= word_q[0] && halted;
-                run_stop_q  <= !word_q[0] && running;
+                run_start_q <= word_q[0] && core_halted;
+                run_stop_q  <= !word_q[0] && !core_halted;
               end
               if (address_q == CFG_START_PC) begin
                 start_index_q <= word_q[12:2];
@@ -423,8 +444,17 @@ module dsp_packet_engine #(
           R_MAILBOX: begin
             if (consume) begin
               count_q <= count_q - 8'd1;
+              if (mailbox_discard) begin
+                mailbox_drop_q <= 1'b1;
+              end
               if (count_q == 8'd1) begin
-                receive_state_q <= R_HEADER;
+                if (mailbox_discard) begin
+                  status_event_q  <= EVENT_REFUSED;
+                  status_next_q   <= R_HEADER;
+                  receive_state_q <= R_STATUS;
+                end else begin
+                  receive_state_q <= R_HEADER;
+                end
               end
             end
           end
@@ -458,6 +488,17 @@ module dsp_packet_engine #(
 
         endcase
       end
+    end
+  end
+
+  // Mailbox wait
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mailbox_wait_q <= '0;
+    end else if (receive_state_q != R_MAILBOX || consume) begin
+      mailbox_wait_q <= '0;
+    end else if (word_valid_q) begin
+      mailbox_wait_q <= mailbox_wait_q + 1'b1;
     end
   end
 

@@ -42,6 +42,7 @@ module dsp_run_control
   state_t      state_q;
   logic        error_q;
   logic [3:0]  cause_q;
+  logic [3:0]  drain_cause_q;
   logic [10:0] index_q;
   logic [63:0] cycle_q;
   logic [63:0] retired_q;
@@ -52,39 +53,42 @@ module dsp_run_control
   assign stop = (advance && halt_request && !error_q) ||
                 ((state_q == STATE_RUNNING) && run_stop);
 
+  // The new cause waits in drain_cause_q while the pipeline drains, because
+  // STATUS must show the last halt's cause until the core is halted.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_q <= STATE_HALTED;
-      error_q <= 1'b0;
-      cause_q <= CAUSE_RESET;
-      index_q <= '0;
+      state_q       <= STATE_HALTED;
+      error_q       <= 1'b0;
+      cause_q       <= CAUSE_RESET;
+      drain_cause_q <= CAUSE_RESET;
+      index_q       <= '0;
     end else begin
       case (state_q)
         STATE_HALTED: begin
           if (run_start) begin
             state_q <= STATE_RUNNING;
             error_q <= 1'b0;
-            cause_q <= CAUSE_RESET;
           end
         end
         STATE_RUNNING: begin
           if (advance && halt_request) begin
-            state_q <= STATE_DRAINING;
-            error_q <= 1'b1;
-            cause_q <= halt_request_cause;
-            index_q <= halt_request_index;
+            state_q       <= STATE_DRAINING;
+            error_q       <= 1'b1;
+            drain_cause_q <= halt_request_cause;
+            index_q       <= halt_request_index;
           end else if (run_stop) begin
-            state_q <= STATE_DRAINING;
-            cause_q <= CAUSE_STOP;
+            state_q       <= STATE_DRAINING;
+            drain_cause_q <= CAUSE_STOP;
           end
         end
         default: begin
           if (advance && halt_request && !error_q) begin
-            error_q <= 1'b1;
-            cause_q <= halt_request_cause;
-            index_q <= halt_request_index;
+            error_q       <= 1'b1;
+            drain_cause_q <= halt_request_cause;
+            index_q       <= halt_request_index;
           end else if (pipeline_empty) begin
             state_q <= STATE_HALTED;
+            cause_q <= drain_cause_q;
             if (!error_q) begin
               index_q <= next_index;
             end

@@ -27,7 +27,7 @@ BENCH_ENV     = RTL_SIMULATE="$(RTL_SIMULATE)" RTL_LIST=$(RTL_LIST) FLOW_THREADS
                 BENCH_DESIGN=$(BENCH_DESIGN)
 BENCH_RUN     = env $(BENCH_ENV) EXPECT_LANES=$(EXPECT_LANES) RUN_SECONDS=$(BENCH_SECONDS) tb/run_bench.sh
 
-.PHONY: bench-4state bench-fill bench-4state-selftest
+.PHONY: bench-4state bench-fill bench-4state-selftest bench-faults-selftest
 
 # Every run with the words behind each program left unknown
 bench-4state:
@@ -55,3 +55,9 @@ bench-4state-selftest:
 	    'FAIL test=isa .*STATUS reports LANES $(DESIGN_LANES), expected LANES $(OTHER_LANES)' \
 	    env $(BENCH_ENV) EXPECT_LANES=$(OTHER_LANES) RUN_SECONDS=$(BENCH_SECONDS) tb/run_bench.sh bench-4state \
 	    $(BENCH_WORK)/selftest_lanes $(BENCH_WORK)/selftest_lanes/runs.txt
+
+# Each mended port fault put back into a copy of the RTL, whose host or
+# loops run must then fail on that fault's own step
+bench-faults-selftest:
+	env $(BENCH_ENV) EXPECT_LANES=$(EXPECT_LANES) RUN_SECONDS=$(BENCH_SECONDS) tb/fault_selftest.sh \
+	    $(BENCH_WORK)/faults

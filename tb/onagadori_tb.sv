@@ -893,6 +893,7 @@ module onagadori_tb;
   endtask
 
   `include "onagadori_tb_runs.svh"
+  `include "onagadori_tb_control.svh"
 
   //----------------------------------------------------------------------------
   // Run selection
@@ -919,8 +920,14 @@ module onagadori_tb;
 
       // DR-01 (pairing), DR-02 and DR-03 (loops), DR-05 (addressing),
       // DR-04 and DR-06 (conflicts)
-      "isa", "pairing", "loops", "addressing", "conflicts", "loop_error":
+      "isa", "pairing", "addressing", "conflicts", "loop_error":
         run_case(test_name);
+
+      // Nested loops behind the loop case
+      "loops": begin
+        run_case("loops");
+        run_nested_loops();
+      end
 
       // DR-04: aud_out0 raises ready one cycle after valid and aud_out1 holds
       // ready high, so words pass in runs of consecutive transfers
@@ -931,7 +938,14 @@ module onagadori_tb;
       end
 
       "random":     run_random();
-      "host":       run_host();
+      // Host case, then halt cause, stop, mailbox wait and PROGRAM refusal
+      "host": begin
+        run_host();
+        run_status_cause();
+        run_stop_resume();
+        run_mailbox_wait();
+        run_program_refusal();
+      end
 
       // DR-07 and DR-08
       "core_reset": run_core_reset();

@@ -105,6 +105,31 @@ package onagadori_tb_pkg;
   endfunction
 
   localparam logic [31:0] RV_EBREAK = 32'h0010_0073;
+  localparam logic [31:0] RV_ECALL  = 32'h0000_0073;
+  localparam logic [31:0] RV_NOP    = 32'h0000_0013;
+
+  //----------------------------------------------------------------------------
+  // Jumps and loops
+  //----------------------------------------------------------------------------
+  function automatic logic [31:0] rv_jal(int rd, int offset);
+    logic [20:0] value = 21'(offset);
+    return {value[20], value[10:1], value[11], value[19:12], 5'(rd), 7'b1101111};
+  endfunction
+
+  function automatic logic [31:0] rv_jalr(int rd, int rs1, int imm);
+    logic [11:0] value = 12'(imm);
+    return {value, 5'(rs1), 3'b000, 5'(rd), 7'b1100111};
+  endfunction
+
+  // The end offset counts instructions from the loop instruction
+  function automatic logic [31:0] dsp_loop(int rs1, int end_offset);
+    return {12'(end_offset), 5'(rs1), 3'b100, 5'b0, 7'b1111011};
+  endfunction
+
+  function automatic logic [31:0] dsp_loopi(int count, int end_offset);
+    logic [9:0] value = 10'(count);
+    return {12'(end_offset), value[9:5], 3'b101, value[4:0], 7'b1111011};
+  endfunction
 
   //----------------------------------------------------------------------------
   // Echo program

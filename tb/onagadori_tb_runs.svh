@@ -545,12 +545,16 @@
     expect_no_packet("after the reset of one clk cycle");
 
     // The same with the receive FIFO full: a mailbox packet longer than
-    // MBOX_IN stalls the receive engine while the core is halted
+    // MBOX_IN stalls the receive engine while the core runs. The echo
+    // program is started without audio input to keep the core running,
+    // because a halted core has the words discarded. It waits on AUD_IN0
+    // and never reaches its MBOX_IN loop.
     payload.delete();
     for (int i = 0; i < 20; i++) begin
       payload.push_back(RESYNC_WORD);
       payload.push_back(header(PKT_DATA_READ, 1, 300 + i));
     end
+    start_echo(trial, 0);
     accepted = host_words_accepted;
     send_packet(PKT_MAILBOX_IN, 0, payload);
     for (int wait_cycles = 0; host_words_accepted < accepted + 12 || host_rx_ready_s !== 1'b0; wait_cycles++) begin

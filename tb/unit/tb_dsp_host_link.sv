@@ -529,10 +529,14 @@ module tb_dsp_host_link;
       check(data_store[(4093 + i) % 4096] == words[i], $sformatf("data word %0d", i));
     end
 
-    // Mailbox in, more than the FIFO holds, read slowly by the core
+    // Mailbox in, more than the FIFO holds, read slowly by the core. The
+    // model core runs meanwhile, because a halted core has the words
+    // discarded once MBOX_IN is full.
     words = none;
     for (int i = 0; i < 24; i++) words.push_back(32'h4D00_0000 + i);
     rx_backpressure_seen = 1'b0;
+    run_length = 100000;
+    send_packet(CFG_WRITE, 0, '{32'd1});
     fork
       send_packet(MAILBOX, 0, words);
       begin
@@ -547,6 +551,17 @@ module tb_dsp_host_link;
     check(rx_backpressure_seen, "mailbox back-pressure never reached host_rx_ready");
     io_access(1'b0, 3'd6, '0, value);
     check(value[19:16] == 4'd0 && value[20], $sformatf("LEVELS after the mailbox drained: %08h", value));
+
+    // A core reset ends the run rather than a stop, because a stop would
+    // leave HALT_PC set for the later reads. START_PC is written again.
+    @(posedge clk);
+    #1.3;
+    rst_n = 1'b0;
+    wait_cycles(3);
+    rst_n = 1'b1;
+    expect_status(EVENT_RESET, 1'b0, 4'd0, "STATUS after the mailbox run");
+    send_word(RESYNC);
+    send_packet(CFG_WRITE, 1, '{32'h0000_0040});
 
     // Mailbox out
     for (int i = 0; i < 3; i++) begin
