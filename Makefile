@@ -515,9 +515,9 @@ fill-cause-selftest:
 	    python3 scripts/fill_cause.py --without $(FILL_CAUSE)/nofill.tsv --with $(FILL_CAUSE)/bad/sum.tsv
 
 # A copy of the frozen design's tables in which fill costs one setup
-# endpoint 20 ps and turns the worst setup slack negative, one with a table
-# cut short, and sign-off's worst setup path of release 1.1 given 1 ps of
-# slack
+# endpoint 20 ps and leaves it at most 0.25 ns and turns the worst setup
+# slack negative, one with a table cut short, and sign-off's worst paths
+# given 1 ps of slack each, of which the fill costs at least one more
 FILL_BAD := $(CHECKS)/fill_timing_bad
 
 fill-timing-selftest:
@@ -525,7 +525,7 @@ fill-timing-selftest:
 	cp $(FILL_TIMING)/$(TOP)_*.tsv $(FILL_BAD)/late/
 	cp $(FILL_TIMING)/$(TOP)_*.tsv $(FILL_BAD)/short/
 	awk -F '\t' -v OFS='\t' '$$1 == "worst" && $$2 == "setup" { $$3 = -0.001 } \
-	    $$1 == "setup" && !done { $$3 -= 0.020; done = 1 } { print }' \
+	    $$1 == "setup" && !done { $$3 = ($$3 - 0.020 < 0.250) ? $$3 - 0.020 : 0.250; done = 1 } { print }' \
 	    $(FILL_TIMING)/$(TOP)_fill_func_slow.tsv > $(FILL_BAD)/late/$(TOP)_fill_func_slow.tsv
 	grep -v '^end' $(FILL_TIMING)/$(TOP)_fill_shift_fast.tsv > $(FILL_BAD)/short/$(TOP)_fill_shift_fast.tsv
 	tests/expect_failure.sh fill-timing-selftest 'fill_timing: FAIL func slow setup slack with fill' \
@@ -534,7 +534,7 @@ fill-timing-selftest:
 	    $(subst --tables $(FILL_TIMING),--tables $(FILL_BAD)/late,$(call FILL_COMPARE,frozen))
 	tests/expect_failure.sh fill-timing-selftest 'fill_timing: FAIL .*shift_fast.tsv is missing or incomplete' \
 	    $(subst --tables $(FILL_TIMING),--tables $(FILL_BAD)/short,$(call FILL_COMPARE,frozen))
-	sed '0,/^1\. slack +[0-9.]*/s//1. slack +0.0010/' runs/worst_paths_$(TOP).txt > $(FILL_BAD)/worst_paths.txt
+	sed 's/^\([0-9]\)\. slack +[0-9.]*/\1. slack +0.0010/' runs/worst_paths_$(TOP).txt > $(FILL_BAD)/worst_paths.txt
 	tests/expect_failure.sh fill-timing-selftest "fill_timing: FAIL setup .* sign-off's slack with the fill's change is -0" \
 	    $(call FILL_COMPARE,frozen) --signoff-paths $(FILL_BAD)/worst_paths.txt
 
@@ -794,7 +794,7 @@ signoff:
 	$(MAKE) --no-print-directory -k -j 8 signoff-frozen signoff-frozen-density signoff-eco-files \
 	    signoff-checks signoff-eco-checks signoff-fill-checks || status=1; \
 	$(MAKE) --no-print-directory -k -j 2 -o signoff-eco-files signoff-eco signoff-eco-density || status=1; \
-	$(MAKE) --no-print-directory density-tables density-windows worst-paths fill-estimates || status=1; \
+	$(MAKE) --no-print-directory density-tables worst-paths fill-estimates || status=1; \
 	for part in $(SIGNOFF_PARTS); do \
 	    code=$$(cat build/signoff/$$part.status 2>/dev/null || echo missing); \
 	    echo "signoff: $$part exit $$code"; [ "$$code" = 0 ] || status=1; \
@@ -891,7 +891,9 @@ signoff-design-checks: $(FLOW)/11_fill.odb views-frozen
 	echo $$status > build/signoff/checks_$(TOP).status; \
 	exit $$status
 
-# The base designs' results against release 1.2's: the synthesized netlist
+# The base designs' results against release 1.2's, which the RTL mends of
+# commit c6c5c4f changed on purpose, so the comparison holds at commit
+# f0a2c9d and is in no build, CI or sign-off target: the synthesized netlist
 # and the routed and filled DEF files byte for byte, and both filled GDS
 # files by content without their time stamps. runs/base_results_12.txt was
 # written by base-results from release 1.2's build of 8b3e628
@@ -944,7 +946,9 @@ density-tables:
 # Density windows of Metal2 to Metal5 with the fill: the drawn area of each
 # window from release 1.1's density runs of the layout without fill
 # (runs/density_windows_drawn_*.tsv, made by the same script's 'drawn'
-# step), and the fill inside it from the filled DEF
+# step), and the fill inside it from the filled DEF. The drawn tables hold
+# release 1.1's routing, which the layouts of commit c6c5c4f replaced, so
+# make signoff no longer runs it; it reads its own layout at commit f0a2c9d.
 density-windows:
 	python3 scripts/density_windows.py windows --drawn runs/density_windows_drawn_$(TOP).tsv \
 	    --def $(FLOW)/11_fill.def --label $(TOP) > build/signoff/density_windows_$(TOP).txt

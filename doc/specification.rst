@@ -401,7 +401,7 @@ the RTL needs a reason from a report, a review or a failing test, and the
 review of section 1 of the design review if it changes the architecture.
 
 
-One change was made after the freeze. Under the four-state simulator,
+Two changes were made after the freeze. Under the four-state simulator,
 fetch predecoded the unwritten program words behind a program's last jump
 or ``ebreak``, and a ``loop`` found there made the fetch queue's counters
 unknown (run record ``runs/four_state_bench.rst``). Fetch now parks behind
@@ -409,6 +409,17 @@ unknown (run record ``runs/four_state_bench.rst``). Fetch now parks behind
 them brings (commit ``0a44767``). The change keeps the pipeline and the
 architecture, and the design was synthesized, proved equal and laid out
 again inside the frozen outline.
+
+The second change mends five faults seen at the ports (commit
+``c6c5c4f``, run record ``runs/port_faults.rst``). The halt cause now
+changes together with the halted state, a completed pair takes the
+younger's redirect into the next index, the fetch-side loop stack gives
+back a decrement made by a discarded fetch, a mailbox word waits for
+MBOX_IN only as the interface specification's section 4.3 allows, and a
+start in flight counts as running in the packet engine. The pipeline and
+the architecture are kept. The block was synthesized and laid out again
+inside the frozen outline, the kit-update ECO was run again on that
+layout, and the derivative of section 13 was laid out again.
 
 13 Four-lane derivative
 =======================

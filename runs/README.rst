@@ -67,4 +67,8 @@ a727806    4 (L4)    derivative: filled  +0.416  0         +0.065  0         0  
                      GDS, sign-off,                                                             ``l4_signoff.txt``
                      record (working
                      build)
+c6c5c4f    2         port fault mends:   +0.417  0         +0.049  2         0     1.56         ``port_faults.rst``,
+                     GDS, sign-off,                                                             ``port_faults_signoff.txt``
+                     record (working
+                     build)
 ========== ========= =================== ======= ========= ======= ========= ===== ============ =============================

@@ -2,20 +2,20 @@ name,figure,value
 onagadori_dsp,bench_cycles,30369
 onagadori_dsp,bench_fir_macs_per_cycle,3.9948
 onagadori_dsp,bench_mac_lanes,2
-onagadori_dsp,cell_area_um2,1.55394e+06
+onagadori_dsp,cell_area_um2,1.55756e+06
 onagadori_dsp,core_area_um2,3.57958e+06
 onagadori_dsp,die_area_um2,3.66445e+06
 onagadori_dsp,excepted_endpoints,178
 onagadori_dsp,exceptions,9
-onagadori_dsp,hold_slack_ns,0.026101
+onagadori_dsp,hold_slack_ns,0.048641
 onagadori_dsp,mac_efficiency,0.9987
 onagadori_dsp,max_delays_ns,8
 onagadori_dsp,period_ns,8
-onagadori_dsp,power_mw,40.3926
-onagadori_dsp,setup_slack_ns,0.109447
-onagadori_dsp,synth_cells,94732
-onagadori_dsp,timed_endpoints,68180
-onagadori_dsp,wire_length_um,6.05991e+06
+onagadori_dsp,power_mw,40.5964
+onagadori_dsp,setup_slack_ns,0.416517
+onagadori_dsp,synth_cells,94143
+onagadori_dsp,timed_endpoints,68334
+onagadori_dsp,wire_length_um,6.129e+06
 onagadori_dsp_eco,bench_cycles,30369
 onagadori_dsp_eco,bench_fir_macs_per_cycle,3.9948
 onagadori_dsp_eco,bench_mac_lanes,2

@@ -23,6 +23,24 @@ mutants, before the fetch change  28 of 30, 93.3%   19 of 20, 95%     3, 27, 101
 bench and mutants, after it       28 of 30, 93.3%   18 of 20, 90%     3, 27, 101, 109
 ================================= ================= ================= ================
 
+The mends of five port faults (``runs/port_faults.rst``) changed the run
+control, the packet engine, the core's next index and the loop stack, and
+added bench steps. Sign-off's function checks on commit ``c6c5c4f`` drew
+the same four survivors under new numbers, for the block and for the
+derivative.
+
+================================= ================= ================= ================
+Run on ``c6c5c4f``                All (bar 85%)     Control (bar 70%) Survivors
+================================= ================= ================= ================
+``make ci-bench`` (block)         28 of 30, 93.3%   18 of 20, 90%     3, 27, 102, 110
+``make DESIGN=l4 ci-bench``       28 of 30, 93.3%   18 of 20, 90%     3, 28, 102, 111
+================================= ================= ================= ================
+
+Mutant 3 now sits on line 462 of the packet engine. The mends leave the
+reply counter, the clock gate, the divider and the E1 control word as
+they were, so the reasons of section 2 still hold. They were read again
+against the mended RTL, and the mutants were not applied by hand again.
+
 The bench check passed 16 of 16 items in the second run. Each survivor was
 also applied by hand to a copy of the RTL after the fetch change. The
 twelve testbench runs passed in the four-state simulator for each of them,
@@ -36,7 +54,8 @@ four. The reason for each is given in section 2.
 2.1 Mutant 3: reply read counter
 --------------------------------
 
-The mutant is in ``rtl/dsp_packet_engine.sv`` line 432, in state
+The mutant is in ``rtl/dsp_packet_engine.sv`` line 462 (432 before the
+mends), in state
 ``R_REPLY``. Bit 2 of the value that ``request_left_q`` takes on
 ``issue_read`` (``request_left_q - 1``) is stuck at 1.
 
@@ -54,8 +73,8 @@ which after its first decrement never reaches zero again, so
 ``issue_read`` is unchanged in every cycle. Note that the counter does no
 work that the writer's count does not already do.
 
-2.2 Mutant 27: write clock of ``x13``
--------------------------------------
+2.2 Mutant 27 (28 in the derivative): write clock of ``x13``
+------------------------------------------------------------
 
 The mutant is in ``rtl/dsp_clock_gate.sv`` line 12. The clock at pin
 ``CLK`` of ``u_core.u_int_regfile.g_register[13].u_clock_gate.u_gate`` is
@@ -74,8 +93,8 @@ under the same condition without ``advance``, so the bypass replaces the
 file word. Reset clears the register at once in both cases. The mutant
 changes timing only, which the RTL testbench cannot see.
 
-2.3 Mutant 101: remainder select of the divider
------------------------------------------------
+2.3 Mutant 101 (now 102): remainder select of the divider
+---------------------------------------------------------
 
 The mutant is in ``rtl/dsp_muldiv.sv`` line 130. The condition
 ``divide_start && !divide_busy`` is stuck at 1 for ``return_remainder``,
@@ -90,8 +109,8 @@ span, so the register holds the same value as it would from the start. A
 halt drains the pipeline, so a divide is never cut short and followed by
 another while the divider is busy.
 
-2.4 Mutant 109: reset of the slot 1 control word in E1
-------------------------------------------------------
+2.4 Mutant 109 (now 110, 111 in the derivative): reset of the E1 control word
+-----------------------------------------------------------------------------
 
 The mutant is in ``rtl/dsp_core.sv`` line 540. ``e1_q[1].control`` (named
 ``u_core.g_cause[1].control``) is never reset.
@@ -108,9 +127,8 @@ and the twelve runs passed with it.
 3 Open points
 =============
 
-The README's count of three survivors no longer holds. Mutants 3 and 101
-point to logic that does no work (the reply read counter and the load
-enable of ``return_remainder``), and mutant 109 to a reset that is not
-needed. These were left in the RTL, and the bars still hold with all four
+Mutants 3 and 102 point to logic that does no work (the reply read
+counter and the load enable of ``return_remainder``), and mutant 110 to a
+reset that is not needed. These were left in the RTL, and the bars still hold with all four
 survivors. The hand-applied mutants were run in the four-state simulator
 only. Sign-off ran them in Verilator.
