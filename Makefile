@@ -405,7 +405,8 @@ else
 fill-check:
 	@status=0; \
 	python3 flow/fill_check.py --gds $(GDS) --def $(FLOW)/11_fill.def || status=1; \
-	python3 flow/fill_check.py --gds build/eco/$(TOP)_eco.gds --def build/eco/eco_fill.def || status=1; \
+	python3 flow/fill_check.py --gds build/eco/$(TOP)_eco.gds --def build/eco/eco_fill.def --design $(TOP)_eco \
+	    || status=1; \
 	cmp $(GDS) $(VIEWS)/$(TOP)/$(TOP).gds || { echo "fill_check: FAIL the views hold another GDS"; status=1; }; \
 	cmp build/eco/$(TOP)_eco.gds $(VIEWS)/$(TOP)_eco/$(TOP).gds || { echo "fill_check: FAIL the ECO's views hold another GDS"; status=1; }; \
 	exit $$status

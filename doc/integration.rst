@@ -154,16 +154,15 @@ arrival that the port budgets count from. The mean is that of the committed
 constraints, with their ``sg13g2_buf_8`` clock driver and the average of the
 5% early and late derates, so it includes the driver's delay. All figures
 are in ns, from the latency reports and constraints that the views build
-wrote for the frozen design in the clean-checkout run of commit
-``0019ddf``.
+wrote for the frozen design laid out from commit ``c6c5c4f``.
 
 ====== ============ ============ ============ ============ ============ ============
 Corner ``clk``      ``clk``      ``clk``      ``host_clk`` ``host_clk`` ``host_clk``
        earliest     latest       mean         earliest     latest       mean
 ====== ============ ============ ============ ============ ============ ============
-slow   0.85         1.67         1.61         0.59         0.66         0.71
-typ    0.53         1.03         1.00         0.37         0.42         0.45
-fast   0.35         0.67         0.65         0.24         0.29         0.29
+slow   0.80         1.60         1.58         0.61         0.72         0.76
+typ    0.51         1.00         0.97         0.38         0.46         0.47
+fast   0.33         0.65         0.63         0.25         0.30         0.31
 ====== ============ ============ ============ ============ ============ ============
 
 The earliest ``clk`` pins are the SRAMs' clock pins, which the clock tree
@@ -277,18 +276,15 @@ LEF, pins, supply   unchanged: the same outline, pins, straps and obstructions
 The ECO's views describe the block on the updated kit, so the chip that
 takes them must be timed and extracted with that kit too. The ECO's clock
 latency is given below in ns, with the columns of section 4.1, from
-``make views-eco`` in the clean-checkout run of commit ``0019ddf``; the
-views of release 1.1 give the same figures to 0.01 ns (their latency
-reports differ by 2 ps at most, and their constraints name the same
-reference pins).
+``make views-eco`` on the ECO of the layout of commit ``c6c5c4f``.
 
 ====== ============ ============ ============ ============ ============ ============
 Corner ``clk``      ``clk``      ``clk``      ``host_clk`` ``host_clk`` ``host_clk``
        earliest     latest       mean         earliest     latest       mean
 ====== ============ ============ ============ ============ ============ ============
-slow   0.89         1.78         1.70         0.60         0.69         0.72
-typ    0.55         1.10         1.05         0.38         0.43         0.46
-fast   0.37         0.70         0.68         0.25         0.29         0.30
+slow   0.86         1.69         1.66         0.64         0.75         0.79
+typ    0.54         1.05         1.02         0.40         0.47         0.49
+fast   0.36         0.68         0.66         0.26         0.31         0.32
 ====== ============ ============ ============ ============ ============ ============
 
 The pin tables, supply pins and obstructions of the two abstracts were
@@ -307,14 +303,14 @@ free.
 Place                                  Extent, um from the die's lower left corner      Layers
 ====================================== =============================================== ================
 Data SRAMs ``u_dm_x0`` to ``u_dm_x2``  x 10.08 to 201.42; y 178.30 to 594.94,           Activ to
-                                       634.94 to 1,051.58 and 1,091.58 to 1,508.22,     TopMetal1
-                                       each with 1 um around it
-Data SRAMs ``u_dm_y0`` to ``u_dm_y2``  x 2,210.10 to 2,401.44; the same three ranges   Activ to
-                                       of y                                             TopMetal1
-Data SRAMs ``u_dm_x3``, ``u_dm_y3``    y 11.34 to 202.68; x 301.42 to 718.06 and        Activ to
-                                       1,693.46 to 2,110.10                             TopMetal1
-Program SRAMs ``u_pm0``, ``u_pm1``     y 1,316.88 to 1,508.22; x 401.28 to 1,185.76     Activ to
-                                       and 1,225.76 to 2,010.24                         TopMetal1
+                                       634.94 to 1,051.58 and 1,091.58 to 1,508.22,     TopMetal1 (ECO:
+                                       each with 1 um around it                         to Metal4)
+Data SRAMs ``u_dm_y0`` to ``u_dm_y2``  x 2,210.10 to 2,401.44; the same three ranges   as above
+                                       of y
+Data SRAMs ``u_dm_x3``, ``u_dm_y3``    y 11.34 to 202.68; x 301.42 to 718.06 and        as above
+                                       1,693.46 to 2,110.10
+Program SRAMs ``u_pm0``, ``u_pm1``     y 1,316.88 to 1,508.22; x 401.28 to 1,185.76     as above
+                                       and 1,225.76 to 2,010.24
 Pin window                             x 742 to 1,670, y 0 to 5                         Metal2 to
                                                                                         Metal4
 Cells                                  every cell outline, fill cells included          Activ, GatPoly
@@ -324,37 +320,39 @@ TopMetal2                              the whole block                          
 
 The metal fill also keeps 0.2 um (ECO) or 0.6 um (frozen design) more than
 the kit's spacing from the wires of paths near their limit, and stays off
-the layers above and below the most critical of them (``runs/fill.rst``, section 3). The table gives
-each layer's global density with the fill, from sign-off's DRC with the
-kit's density rules in the clean-checkout run of release 1.2, in percent
-of the die.
+the layers above and below the most critical of them (``runs/fill.rst``,
+section 3). The ECO fills Metal5 and TopMetal1 over its SRAMs, whose
+layouts and abstracts end at Metal4, because the ECO's Metal5 otherwise
+missed the kit's 25% in an 800 um window beside the program SRAMs. The
+table gives each layer's global density with the fill, from sign-off's DRC
+with the kit's density rules on the layouts of commit ``c6c5c4f``, in
+percent of the die.
 
 ============ ============ ============ ============ ==============================
 Layer        Frozen       ECO          Rule         Result
 ============ ============ ============ ============ ==============================
-Activ        36.03        36.94        35 to 55     pass
-GatPoly      20.61        20.02        15 or more   pass
-Metal1       44.68        44.63        35 to 60     pass
-Metal2       35.91        34.40        35 to 60     frozen pass; ECO below (M2.j)
-Metal3       36.06        34.31        35 to 60     frozen pass; ECO below (M3.j)
-Metal4       41.49        38.83        35 to 60     pass
-Metal5       32.92        31.06        35 to 60     below minimum (M5.j)
-TopMetal1    36.86        35.62        25 to 70     pass
+Activ        36.06        36.91        35 to 55     pass
+GatPoly      20.63        20.07        15 or more   pass
+Metal1       44.82        44.81        35 to 60     pass
+Metal2       35.91        34.61        35 to 60     frozen pass; ECO below (M2.j)
+Metal3       36.05        34.43        35 to 60     frozen pass; ECO below (M3.j)
+Metal4       41.17        38.67        35 to 60     pass
+Metal5       32.58        47.42        35 to 60     frozen below (M5.j); ECO pass
+TopMetal1    38.22        42.77        25 to 70     pass
 TopMetal2    0.00         0.00         25 to 70     the chip's layer (TM2.c)
 ============ ============ ============ ============ ==============================
 
-Every window rule passes in both designs; the least window of Metal2 to
-Metal5 is 27.45% in the frozen design and 25.08% in the ECO
-(``runs/density.rst``, section 5). The global misses are chip-wide rules:
-the chip meets them when its own area is filled denser. The block keeps
-fill out of the SRAM outlines (25.6% of the die, with no Metal5 of their
-own), which keeps Metal5 below 35% in both designs. That keep-out is the
-block's own, since the SRAMs' datasheets and abstracts limit them to
-Metal1 to Metal4. In the ECO the fill kept away
-from its 18,045 near-critical nets leaves Metal2 and Metal3 0.6 and 0.7
-points short. With the block taking a share ``b`` of the chip, the rest
-of the chip needs (35 - 31.06 ``b``)/(1 - ``b``) percent of Metal5, 36.7%
-at ``b`` = 0.3.
+Every window rule passes in both designs (``runs/density_onagadori_dsp.txt``
+and ``runs/density_onagadori_dsp_eco.txt``). The global misses are
+chip-wide rules: the chip meets them when its own area is filled denser.
+The frozen design keeps fill out of the SRAM outlines (25.6% of the die,
+with no Metal5 of their own), which keeps its Metal5 below 35%. That
+keep-out is the block's own, since the SRAMs' datasheets and abstracts
+limit them to Metal1 to Metal4. In the ECO the fill kept away from its
+14,638 near-critical nets leaves Metal2 and Metal3 0.4 and 0.6 points
+short. With the block taking a share ``b`` of the chip, the rest of the
+chip needs (35 - 32.58 ``b``)/(1 - ``b``) percent of Metal5 beside the
+frozen design, 36.0% at ``b`` = 0.3.
 
 Chip integration therefore fills nothing over the block on Activ to
 TopMetal1, which the abstract blocks, and fills TopMetal2 over the block
@@ -365,13 +363,11 @@ the outline.
 The fill adds capacitance to the block's wires. Sign-off's extraction
 leaves fill out, so sign-off's slack figures hold no fill. The
 block's SPEF files and timing views are extracted with the fill by the
-flow's extraction, which raises the summed net capacitance of the frozen
-design by 5.4%. By that extraction the fill moves the worst setup slack at
-the slow corner by -7.0 ps in the frozen design and -5.4 ps in the ECO,
-and the worst hold slack at the fast corner by +5.8 and -3.2 ps; every
-slack stays positive in both modes at every corner. Sign-off's five worst
-setup and hold paths of each design, with the fill's change at their
-endpoints, are in ``runs/fill.rst``, section 4.3. Chip timing should read
+flow's extraction. By that extraction the fill moves the worst setup
+slack at the slow corner by -41 ps in the frozen design and -8.9 ps in the
+ECO, and the worst hold slack at the fast corner by +1.9 and -4.9 ps; every
+slack stays positive in both modes at every corner (``make fill-timing`` on
+the layouts of commit ``c6c5c4f``). Chip timing should read
 the block's SPEF files, which hold the fill, or extract the block with its
 fill.
 

@@ -104,7 +104,8 @@ $(ECO)/fill_keepouts.txt: $(ECO_STAMPS)/fill_keepouts
 	$(call fill_keepouts,$(ECO)/eco_final.odb,$(ECO)/eco_final,$(ECO)/eco_final.def,$(ECO)/fill_near,$@,$(FILL_KEEPOUT_ECO))
 
 $(ECO)/eco_fill.odb: $(ECO)/eco_final.odb $(ECO)/fill_keepouts.txt flow/fill.tcl flow/fill_rules.json $(ECO_COMMON)
-	$(ECO_ENV) FILL_INPUT=$(ECO)/eco_final FILL_OUTPUT=$(ECO)/eco_fill FILL_KEEPOUTS=$(ECO)/fill_keepouts.txt \
+	$(ECO_ENV) FILL_DESIGN=$(TOP)_eco FILL_INPUT=$(ECO)/eco_final FILL_OUTPUT=$(ECO)/eco_fill \
+	    FILL_KEEPOUTS=$(ECO)/fill_keepouts.txt \
 	    $(LAYOUT) $(ECO_LOGS)/eco_fill.log flow/fill.tcl
 	$(ECO_ENV) EXTRACT_STAGE=eco_fill $(LAYOUT) $(ECO_LOGS)/eco_fill_extract.log eco/extract.tcl
 	@grep -h '^fill:' $(ECO_LOGS)/eco_fill.log

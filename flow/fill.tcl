@@ -18,15 +18,18 @@ set die   [$block getDieArea]
 # 0.42 um spacing beyond) on the layers that each design keeps clear, and
 # none on Metal2 to Metal4 in the pin window along the south edge
 # (doc/integration.rst, section 3.3). The block keeps every layer clear over
-# its SRAMs, as in release 1.2. The derivative fills Metal5 and TopMetal1
-# over them, since the SRAMs' layouts and abstracts end at Metal4.
+# its SRAMs, as in release 1.2. The ECO and the derivative fill Metal5 and
+# TopMetal1 over them, since the SRAMs' layouts and abstracts end at
+# Metal4. The ECO has the block's top, so FILL_DESIGN names it.
 set top [expr {[info exists ::env(FLOW_TOP)] ? $::env(FLOW_TOP) : "onagadori_dsp"}]
+set design [expr {[info exists ::env(FILL_DESIGN)] ? $::env(FILL_DESIGN) : $top}]
 set settings {
-    onagadori_dsp    {sram_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} pin_window {742 1670}}
-    onagadori_dsp_l4 {sram_layers {Metal1 Metal2 Metal3 Metal4}                        pin_window {440 2215}}
+    onagadori_dsp     {sram_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} pin_window {742 1670}}
+    onagadori_dsp_eco {sram_layers {Metal1 Metal2 Metal3 Metal4}                        pin_window {742 1670}}
+    onagadori_dsp_l4  {sram_layers {Metal1 Metal2 Metal3 Metal4}                        pin_window {440 2215}}
 }
-set sram_layers [dict get $settings $top sram_layers]
-lassign [dict get $settings $top pin_window] pin_west pin_east
+set sram_layers [dict get $settings $design sram_layers]
+lassign [dict get $settings $design pin_window] pin_west pin_east
 
 set margin [expr {round(0.6 * $dbu)}]
 set keepouts {}

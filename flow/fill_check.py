@@ -16,11 +16,13 @@ CHIP    = {134: "TopMetal2"}
 FRONT   = [1, 5]
 
 # Each design's pin window, where Metal2 to Metal4 hold no fill, and the
-# layers that its fill may cover the SRAM outlines on (the derivative's
-# Metal5 and TopMetal1; the SRAMs' own metal ends at Metal4)
+# layers that its fill may cover the SRAM outlines on (Metal5 and
+# TopMetal1 in the ECO and the derivative; the SRAMs' own metal ends at
+# Metal4). The ECO's GDS has the block's top cell, so --design names it.
 DESIGNS = {
-    "onagadori_dsp":    {"pin_window": db.DBox(742.0, 0.0, 1670.0, 5.0), "over_srams": []},
-    "onagadori_dsp_l4": {"pin_window": db.DBox(440.0, 0.0, 2215.0, 5.0), "over_srams": [67, 126]},
+    "onagadori_dsp":     {"pin_window": db.DBox(742.0, 0.0, 1670.0, 5.0), "over_srams": []},
+    "onagadori_dsp_eco": {"pin_window": db.DBox(742.0, 0.0, 1670.0, 5.0), "over_srams": [67, 126]},
+    "onagadori_dsp_l4":  {"pin_window": db.DBox(440.0, 0.0, 2215.0, 5.0), "over_srams": [67, 126]},
 }
 PIN_LAYERS = [10, 30, 50]
 
@@ -29,6 +31,7 @@ def main():
     parser = argparse.ArgumentParser(description="fill against the block's keep-outs")
     parser.add_argument("--gds", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--design", help="design whose keep-outs apply; default: the GDS's top cell")
     arguments = parser.parse_args()
 
     layout = db.Layout()
@@ -36,10 +39,11 @@ def main():
     top = layout.top_cell()
     dbu = layout.dbu
     failures = []
-    if top.name not in DESIGNS:
-        print("fill_check: FAIL the top cell %s is no known design" % top.name)
+    name = arguments.design or top.name
+    if name not in DESIGNS:
+        print("fill_check: FAIL %s is no known design" % name)
         return 1
-    design = DESIGNS[top.name]
+    design = DESIGNS[name]
 
     # Outlines of the SRAMs and of every instance
     srams = db.Region()
