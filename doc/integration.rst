@@ -231,25 +231,16 @@ rest is left to the chip, as given below.
 Item                              Per rail     Source
 ================================= ============ ==============================================
 Limit of the specification        3%           block specification
-Drop inside the block             0.081%       sign-off run of ``make signoff`` from a clean
-                                               checkout of commit ``0019ddf``, typical
-                                               corner, every TopMetal1 strap held at the
-                                               supply
-Left to the chip at the straps    2.919%       the limit less the block's drop
+Drop inside the block             0.065%       whole sign-off of the frozen design laid out
+                                               from commit ``c6c5c4f``, typical corner,
+                                               every TopMetal1 strap held at the supply
+Left to the chip at the straps    2.935%       the limit less the block's drop
 ================================= ============ ==============================================
 
 The chip's grid must hold its own drop, measured at the block's TopMetal1
-straps, within 2.919% of each rail. The same run drew 40.4 mW in the filter
-workload, which is about 34 mA at 1.2 V. The run of release 1.0, from a
-clean checkout of commit ``346a1c4``, rebuilt both layouts, netlists and
-views byte for byte (the GDS files but their time stamps) and gave the
-same figures in whole sign-off runs of both designs
-(``runs/release_signoff.txt``). The runs of release 1.1 rebuilt the frozen
-design's layout, netlists and views byte for byte again; its ECO, with a
-new repair, drops 0.083% and draws 41.1 mW in the same workload
-(``runs/release11_signoff.txt``). The whole sign-off runs of release 1.2,
-on the filled layouts, gave the same drop and power for both designs
-(0.081% and 0.083% on VDD; ``runs/release12_signoff.txt``).
+straps, within 2.935% of each rail. The same run drew 40.6 mW in the filter
+workload, which is about 34 mA at 1.2 V. The ECO's whole sign-off on that
+layout gave a drop of 0.064% and 41.3 mW in the same workload.
 
 7 ECO build
 ===========
@@ -377,9 +368,10 @@ fill.
 ``onagadori_dsp_l4`` is a hard macro of its own, the block's RTL at
 ``LANES`` = 4 built on the kit's update (block specification, section 13).
 It has the block's ports, pin order, clocks, port budgets and layers, and
-its own outline, SRAM places and views. It is not signed off yet (README,
-section 1.1). The figures below are read from its build at commit
-``a727806``.
+its own outline, SRAM places and views. It is not released: its whole
+sign-off passed on the layout of commit ``c6c5c4f``, whose density run
+still misses two rules (README, section 1.1). The figures below are read
+from that build.
 
 9.1 Outline and views
 ---------------------
@@ -431,8 +423,9 @@ Net     Layer      Straps  Width   First centre x   Pitch    Extent in y
 -----------------------
 
 The derivative arrives filled on Activ, GatPoly, Metal1 to Metal5 and
-TopMetal1. Unlike the block, it is filled on Metal5 and TopMetal1 over its
-SRAMs too, since the SRAMs' metal ends at Metal4. It keeps fill 1 um off
+TopMetal1. Like the ECO and unlike the frozen design, it is filled on
+Metal5 and TopMetal1 over its SRAMs too, since the SRAMs' metal ends at
+Metal4. It keeps fill 1 um off
 the SRAM outlines on Metal1 to Metal4, out of the pin window on Metal2 to
 Metal4 and off TopMetal2. The fill went in before the last timing repair,
 and its parasitics and timing views are extracted with the fill, by the

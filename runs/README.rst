@@ -71,4 +71,15 @@ c6c5c4f    2         port fault mends:   +0.417  0         +0.049  2         0  
                      GDS, sign-off,                                                             ``port_faults_signoff.txt``
                      record (working
                      build)
+1467eea    2 (ECO)   port fault mends:   +0.062  0         +0.044  --        0     1.68         ``port_faults.rst``,
+                     ECO, fill over the                                                         ``port_faults_signoff.txt``
+                     SRAMs, sign-off,
+                     record (working
+                     build)
+c6c5c4f    4 (L4)    port fault mends:   +0.430  0         +0.076  0         0     2.08         ``port_faults.rst``
+                     derivative,                                                                (sections 5, 6)
+                     sign-off, record;
+                     density misses two
+                     rules (working
+                     build)
 ========== ========= =================== ======= ========= ======= ========= ===== ============ =============================

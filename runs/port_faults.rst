@@ -211,3 +211,96 @@ registers (``runs/worst_paths_onagadori_dsp.txt``), and the worst hold
 paths the ``aud_in1`` data inputs. The density run gave OPEN with the two
 listed global minimums only: Metal5 at 32.58% and TopMetal2 at 0%
 (``runs/density_onagadori_dsp.txt``).
+
+``onagadori_dsp_l4``: SIGNOFF PASS, 29 passed, with every DRC deck and the
+extra rules, in 4,283 s with its density run beside it (19:05 to 20:16
+UTC). Its figures replace those of the first layout in
+``runs/signoff.csv``.
+
+=================== ================ ================
+Figure              Build a727806    Commit c6c5c4f
+=================== ================ ================
+setup (func, slow)  +0.416 ns        +0.430 ns
+hold (fast)         +0.065 ns        +0.076 ns
+shift setup         --               +16.1 ns
+synthesized cells   118,317          117,886
+cell area           2.086 mm2        2.075 mm2
+wire length         7.63 m           7.75 m
+IR drop (VDD)       0.132%           0.109%
+power (fir)         46.8 mW          47.0 mW
+DRC, LVS            0, 11 of 11      0, 11 of 11
+=================== ================ ================
+
+The worst setup path now runs from the fetch's F3 register into the
+loop stack's ranges, the path of the loop restore that the mend of fault 3
+lengthened, at +0.430 ns (``runs/worst_paths_onagadori_dsp_l4.txt``).
+The record rows of this run were reverted by mistake once and put back
+from the run's own report (``build/signoff/onagadori_dsp_l4/report.json``),
+figure for figure.
+
+The derivative's density run failed two rules that its first layout met
+(``runs/density_onagadori_dsp_l4.txt``): Metal3 global at 34.89% (first
+layout 35.71%) and Metal5 with its fill at 24.84% in the 800 um window at
+(1200, 800). Both stand in ``signoff/pending`` as unmet and open, and
+section 6 gives the work on them.
+
+``onagadori_dsp_eco``: a first whole sign-off was stopped after 1,310 s,
+because the ECO's density run had failed the Metal5 window rule M5Fil.h
+(24.9% beside the program SRAMs) besides the listed global minimums. The
+ECO now fills Metal5 and TopMetal1 over its SRAMs, as the derivative does
+(commit ``1467eea``). Its density run then passed every rule but the
+listed Metal2 (34.61%), Metal3 (34.43%) and TopMetal2 minimums, with
+Metal5 at 47.42%, so the Metal5 row left the pending list. Its fill timing
+did not change (309 endpoints, listed).
+
+The ECO's second whole sign-off, on the new fill, gave SIGNOFF PASS, 30
+passed, in 3,763 s (20:19 to 21:22 UTC), after its density run (19:12 to
+19:40 UTC).
+
+=================== ================ ================
+Figure              Release 1.2      Commit c6c5c4f
+=================== ================ ================
+setup (func, slow)  +0.026 ns        +0.062 ns
+hold (fast)         +0.039 ns        +0.044 ns
+shift setup         +17.5 ns         +16.4 ns
+cell area           1.69 mm2         1.68 mm2
+IR drop (VDD)       0.083%           0.064%
+power (fir)         41.1 mW          41.3 mW
+DRC, LVS            0, 11 of 11      0, 11 of 11
+=================== ================ ================
+
+The density run of the ECO ended SIGNOFF FAIL only because the pending
+list still held the Metal5 row that the new fill had made pass; with the
+row removed, it and the derivative's density run with its two new rows
+were run again on the same GDS files (section 7).
+
+6 Derivative Fill
+=================
+
+The derivative keeps its fill 1.02 um from every wire of a path near
+failing and off the layers next to the nets of setup paths within 0.5 ns
+(``FILL_KEEPOUT_L4``). The new layout has more such nets in the MAC lanes,
+so Metal3 and the Metal5 window fell short. Three settings were tried on
+copies of the routed design, each through the repair, the final fill and
+the GDS, in build folders of their own, and none was committed. A setting
+gives the margin on the wire's own layer (beyond the fill's 0.42 um
+spacing) and the setup slack below which the layers next to a net are
+kept clear.
+
+=========================== ============== ============== ================ ====================================
+Setting                     Metal3 fill    Metal5 fill    Density          Fill timing
+=========================== ============== ============== ================ ====================================
+0.6 um, 0.5 ns (committed)  15.51%         29.78%         M3.j and M5Fil.h pass
+                                                          missed
+0.4 um, 0.35 ns             15.97%         30.35%         pass (Metal3     fails: 7 setup endpoints lose 90 to
+                                                          35.34%)          149 ps and keep 0.280 to 0.298 ns
+0.4 um, 0.5 ns              15.52%         29.83%         not run          pass
+0.6 um, 0.45 ns             15.62%         29.89%         M3.j (34.998%)   pass
+                                                          and M5Fil.h
+                                                          (24.89%) missed
+=========================== ============== ============== ================ ====================================
+
+The fill columns give the metal fill in percent of the die. The layers
+next to the near-critical nets decide the density, the distance on the
+same layer hardly at all. The next layout needs a keep-out that passes
+both checks, and the derivative's whole sign-off again.
