@@ -304,3 +304,13 @@ The fill columns give the metal fill in percent of the die. The layers
 next to the near-critical nets decide the density, the distance on the
 same layer hardly at all. The next layout needs a keep-out that passes
 both checks, and the derivative's whole sign-off again.
+
+7 Density Runs Again
+====================
+
+With the pending list of commit ``0afe425`` (the ECO's Metal5 row removed,
+the derivative's two unmet rows added), both density runs were run again
+on the same GDS files (21:26 to 21:56 UTC, ``build/recheck``). Each ended
+OPEN with ``drc`` open on its listed rows only: Metal2, Metal3 and
+TopMetal2 for the ECO, and Metal3, the Metal5 window and TopMetal2 for
+the derivative.
