@@ -76,3 +76,9 @@ routed design and repairs with the fill's extraction before check_flow and
 the equivalence proof, took 1,357 s (22 min 37 s) from 22:15 to 22:38 UTC,
 exit 0, with 18.2 GB of memory at its peak. A whole sign-off's last deck
 shared the machine for its first minutes.
+
+A run of commit ``6e00853``, with the port fault mends, their bench steps
+and ``bench-faults-selftest`` in both designs, took 687 s (11 min 27 s)
+from an empty build with an empty HOME (``.ci/run`` in a fresh clone,
+21:57 to 22:09 UTC on 2026-12-22), exit 0. The machine was otherwise idle,
+which the earlier runs were not. Its memory was not logged.
