@@ -182,10 +182,15 @@ fill: $(FLOW)/11_fill.odb
 # 1.02 um on the wire's layer (0.6 um and the fill's spacing) and off the
 # layers next to every such net; the ECO, with eight times as many of
 # them, 0.62 um, and off the layers next to the nets of setup paths within
-# 0.25 ns. More left the ECO's Metal4 below 25% in a window.
+# 0.25 ns. More left the ECO's Metal4 below 25% in a window. The
+# derivative keeps 1.02 um, and keeps the layers next to the data nets of
+# setup paths within 0.45 ns clear, but those next to their clock branches
+# only within 0.35 ns: its fill's setup loss lies in the data paths, and
+# the clocks gave time back (runs/port_faults.rst, section 6). Keeping the
+# layers next to both clear within 0.5 ns left its Metal3 below 35%.
 FILL_KEEPOUT_FROZEN := --same-layer 0.6 --stack-setup 0.5
 FILL_KEEPOUT_ECO    := --same-layer 0.2 --stack-setup 0.25
-FILL_KEEPOUT_L4     := --same-layer 0.6 --stack-setup 0.5
+FILL_KEEPOUT_L4     := --same-layer 0.6 --stack-setup 0.35 --stack-data-setup 0.45
 FILL_KEEPOUT        := $(if $(filter l4,$(DESIGN)),$(FILL_KEEPOUT_L4),$(FILL_KEEPOUT_FROZEN))
 
 # $(call fill_keepouts,DATABASE,SPEF_ROOT,DEF,WORK,OUTPUT,OPTIONS)
