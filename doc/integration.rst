@@ -369,9 +369,9 @@ fill.
 ``LANES`` = 4 built on the kit's update (block specification, section 13).
 It has the block's ports, pin order, clocks, port budgets and layers, and
 its own outline, SRAM places and views. It is not released: its whole
-sign-off passed on the layout of commit ``c6c5c4f``, whose density run
-still misses two rules (README, section 1.1). The figures below are read
-from that build.
+sign-off passed on the layout of commit ``33deed3``, built from a clean
+checkout, and its density run passes every rule but TopMetal2's minimum
+(README, section 1.1). The figures below are read from that build.
 
 9.1 Outline and views
 ---------------------

@@ -384,7 +384,9 @@ The main figures against the block's release 1.2 run are below
 (``runs/compare_onagadori_dsp_l4.txt``). Sign-off's extraction leaves the
 fill out, so its slacks hold none. Its worst setup, +0.416 ns, is above
 the flow's +0.361 ns, as section 5 leads one to expect. The worst paths
-are in ``runs/worst_paths_onagadori_dsp_l4.txt``.
+were in ``runs/worst_paths_onagadori_dsp_l4.txt`` at that commit; the
+file now holds those of the current layout (``runs/port_faults.rst``,
+section 8).
 
 =========================== ============== ==============
 Figure                      Block          Derivative

@@ -231,9 +231,10 @@ power (fir)         46.8 mW          47.0 mW
 DRC, LVS            0, 11 of 11      0, 11 of 11
 =================== ================ ================
 
-The worst setup path now runs from the fetch's F3 register into the
-loop stack's ranges, the path of the loop restore that the mend of fault 3
-lengthened, at +0.430 ns (``runs/worst_paths_onagadori_dsp_l4.txt``).
+The worst setup path of this run ran from the fetch's F3 register into
+the loop stack's ranges, the path of the loop restore that the mend of
+fault 3 lengthened, at +0.430 ns. ``runs/worst_paths_onagadori_dsp_l4.txt``
+now holds the worst paths of the run of section 8.
 The record rows of this run were reverted by mistake once and put back
 from the run's own report (``build/signoff/onagadori_dsp_l4/report.json``),
 figure for figure.
@@ -277,33 +278,63 @@ were run again on the same GDS files (section 7).
 6 Derivative Fill
 =================
 
-The derivative keeps its fill 1.02 um from every wire of a path near
+The derivative kept its fill 1.02 um from every wire of a path near
 failing and off the layers next to the nets of setup paths within 0.5 ns
-(``FILL_KEEPOUT_L4``). The new layout has more such nets in the MAC lanes,
-so Metal3 and the Metal5 window fell short. Three settings were tried on
-copies of the routed design, each through the repair, the final fill and
-the GDS, in build folders of their own, and none was committed. A setting
-gives the margin on the wire's own layer (beyond the fill's 0.42 um
-spacing) and the setup slack below which the layers next to a net are
-kept clear.
+(``FILL_KEEPOUT_L4`` up to commit ``0afe425``). The new layout has more
+such nets in the MAC lanes, so Metal3 and the Metal5 window fell short.
+Settings were tried on copies of the routed design, each through the
+repair, the final fill and the GDS, in build folders of their own. A
+setting gives the margin on the wire's own layer (beyond the fill's
+0.42 um spacing) and the setup slack below which the layers next to a
+net are kept clear: for all its nets, or, where two figures are given,
+for its data nets (the second) and its clock branches (the first).
 
 =========================== ============== ============== ================ ====================================
 Setting                     Metal3 fill    Metal5 fill    Density          Fill timing
 =========================== ============== ============== ================ ====================================
-0.6 um, 0.5 ns (committed)  15.51%         29.78%         M3.j and M5Fil.h pass
-                                                          missed
+0.6 um, 0.5 ns (until       15.51%         29.78%         M3.j and M5Fil.h pass
+``0afe425``)                                              missed
 0.4 um, 0.35 ns             15.97%         30.35%         pass (Metal3     fails: 7 setup endpoints lose 90 to
                                                           35.34%)          149 ps and keep 0.280 to 0.298 ns
 0.4 um, 0.5 ns              15.52%         29.83%         not run          pass
 0.6 um, 0.45 ns             15.62%         29.89%         M3.j (34.998%)   pass
                                                           and M5Fil.h
                                                           (24.89%) missed
+0.6 um, clock 0.35 ns,      15.83%         30.13%         pass (Metal3     pass
+data 0.45 ns (committed,                                  35.20%)
+``33deed3``)
+0.4 um, clock 0.35 ns,      15.86%         30.21%         pass (Metal3     not run
+data 0.45 ns                                              35.23%)
 =========================== ============== ============== ================ ====================================
 
 The fill columns give the metal fill in percent of the die. The layers
 next to the near-critical nets decide the density, the distance on the
-same layer hardly at all. The next layout needs a keep-out that passes
-both checks, and the derivative's whole sign-off again.
+same layer hardly at all. The last row was built at 6 threads, the others
+at 8.
+
+The seven endpoints that the 0.35 ns setting failed were split into their
+parts with ``flow/fill_cause.tcl`` and ``scripts/fill_cause.py`` on that
+trial's build (2026-12-22, run by hand with the commands of ``make
+fill-cause`` on the derivative's files). They lost 901.5 ps in all: the
+data paths 931.1 ps, the launch clocks 236.1 ps, while the capture clocks
+gave 256.7 ps back, so both clocks together gave 20.6 ps back. Five of
+the seven start at ``u_core.e1_valid_q[0]`` and end in the MAC lanes. All
+seven had 0.38 to 0.44 ns without the fill. So the data nets of setup
+paths within 0.45 ns keep the layers next to them clear, as in the
+0.45 ns trial that passed the fill timing, and the clock branches only
+within 0.35 ns, as in the trial that passed the density run
+(``scripts/fill_keepout.py --stack-setup 0.35 --stack-data-setup 0.45``).
+In the final fill this keeps 1,711 of 3,811 near-critical nets off the
+layers next to them (61,944 keep-out rectangles).
+
+The committed setting was built in the working build folder at 8 threads
+(23:03 UTC): fill timing passes, with the worst setup slack 0.3600 ns
+without and 0.3482 ns with the fill, and 0 of the 3,402 endpoint checks
+that lose more than 10 ps within 0.30 ns of setup or 0.10 ns of hold. The
+density run passed every rule but TopMetal2's minimum; the pending list
+named M3.j and M5Fil.h, which no longer failed, so ``drc`` failed on those
+two rows, and they were removed (commit ``33deed3``). Section 8 gives the
+derivative's whole sign-off on this setting.
 
 7 Density Runs Again
 ====================
@@ -314,3 +345,45 @@ on the same GDS files (21:26 to 21:56 UTC, ``build/recheck``). Each ended
 OPEN with ``drc`` open on its listed rows only: Metal2, Metal3 and
 TopMetal2 for the ECO, and Metal3, the Metal5 window and TopMetal2 for
 the derivative.
+
+8 Derivative Signed Off Again
+=============================
+
+The derivative was built and signed off from a clean checkout of commit
+``33deed3`` (empty build folder, empty HOME, 8 threads), with ``make
+signoff-l4``: its whole sign-off with ``--record``, its density run and
+every own check of its final layout side by side, 2026-12-22 23:05 to
+2026-12-23 00:27 UTC, 4,902 s, peak memory in use 34.0 GB
+(``runs/port_faults_signoff.txt``, section 5). Its routed, final and
+filled DEF files equal those of the working build of section 6 byte for
+byte.
+
+- Whole sign-off: SIGNOFF PASS, 28 passed. ``lock`` was not applicable,
+  because the checkout stood where sign-off finds no locked limits to
+  compare; the release-bar run below compared them.
+- Density run: OPEN on TopMetal2's listed minimum only. Metal3 is at
+  35.20%, and every window rule passes (``runs/density_onagadori_dsp_l4.txt``).
+- Own checks: all pass, the fill timing among them (0 endpoints within
+  0.30 ns of setup or 0.10 ns of hold lose more than 10 ps; worst setup
+  with the fill +0.3482 ns by the flow's timer).
+- Mutants: 28 of 30 and 18 of 20, the survivors of section 3.
+
+=================== ================ ================
+Figure              Commit c6c5c4f   Commit 33deed3
+=================== ================ ================
+setup (func, slow)  +0.430 ns        +0.428 ns
+hold (fast)         +0.076 ns        +0.076 ns
+shift setup         +16.1 ns         +16.1 ns
+synthesized cells   117,886          117,886
+cell area           2.075 mm2        2.075 mm2
+wire length         7.75 m           7.75 m
+IR drop (VDD)       0.109%           0.109%
+power (fir)         47.0 mW          47.0 mW
+DRC, LVS            0, 11 of 11      0, 11 of 11
+=================== ================ ================
+
+Its figures replace those of section 5 in ``runs/signoff.csv``. The worst
+setup path now runs from the issue register ``i_q`` into the E1 vector
+operand register at +0.428 ns, and the worst hold path, +0.076 ns, between
+two vector registers, as before (``runs/worst_paths_onagadori_dsp_l4.txt``).
+

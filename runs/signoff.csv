@@ -36,7 +36,7 @@ onagadori_dsp_eco,wire_length_um,6.37272e+06
 onagadori_dsp_l4,bench_cycles,30373
 onagadori_dsp_l4,bench_fir_macs_per_cycle,7.9896
 onagadori_dsp_l4,bench_mac_lanes,4
-onagadori_dsp_l4,cell_area_um2,2.07529e+06
+onagadori_dsp_l4,cell_area_um2,2.07536e+06
 onagadori_dsp_l4,core_area_um2,4.33148e+06
 onagadori_dsp_l4,die_area_um2,4.42483e+06
 onagadori_dsp_l4,excepted_endpoints,178
@@ -46,7 +46,7 @@ onagadori_dsp_l4,mac_efficiency,0.9987
 onagadori_dsp_l4,max_delays_ns,8
 onagadori_dsp_l4,period_ns,8
 onagadori_dsp_l4,power_mw,47.0064
-onagadori_dsp_l4,setup_slack_ns,0.429933
+onagadori_dsp_l4,setup_slack_ns,0.427764
 onagadori_dsp_l4,synth_cells,117886
 onagadori_dsp_l4,timed_endpoints,80294
-onagadori_dsp_l4,wire_length_um,7.7492e+06
+onagadori_dsp_l4,wire_length_um,7.74924e+06
