@@ -85,6 +85,7 @@ c6c5c4f    4 (L4)    port fault mends:   +0.430  0         +0.076  0         0  
 33deed3    4 (L4)    derivative fill     +0.428  0         +0.076  0         0     2.08         ``port_faults.rst``
                      keep-outs: clean                                                           (sections 6, 8),
                      checkout, filled                                                           ``port_faults_signoff.txt``
-                     GDS, sign-off,                                                             (section 5)
-                     record, density
+                     GDS, sign-off,                                                             (sections 5, 6)
+                     record, density,
+                     release bars
 ========== ========= =================== ======= ========= ======= ========= ===== ============ =============================

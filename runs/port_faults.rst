@@ -382,6 +382,14 @@ power (fir)         47.0 mW          47.0 mW
 DRC, LVS            0, 11 of 11      0, 11 of 11
 =================== ================ ================
 
+The release bars then ran on the same build (``make DESIGN=l4
+signoff-design L4_OPTIONS=--release``, 2026-12-23 00:27 to 01:09 UTC,
+with the views built again from the same database): SIGNOFF PASS, 30
+passed, ``lock`` 2 of 2 and ``record`` 19 of 19 among them
+(``runs/port_faults_signoff.txt``, section 6). The release bars leave out
+the kit's extra DRC rules in a design of over 10,000 cells; the
+``--record`` run above ran them with 0 violations.
+
 Its figures replace those of section 5 in ``runs/signoff.csv``. The worst
 setup path now runs from the issue register ``i_q`` into the E1 vector
 operand register at +0.428 ns, and the worst hold path, +0.076 ns, between
