@@ -395,3 +395,29 @@ setup path now runs from the issue register ``i_q`` into the E1 vector
 operand register at +0.428 ns, and the worst hold path, +0.076 ns, between
 two vector registers, as before (``runs/worst_paths_onagadori_dsp_l4.txt``).
 
+9 Block and ECO from a Clean Checkout
+=====================================
+
+``make signoff`` ran from the same clean checkout of ``33deed3``, with
+the block's and the ECO's build folders empty, an empty HOME and 8
+threads, 2026-12-23 01:10 to 03:08 UTC, 7,090 s
+(``runs/port_faults_signoff.txt``, section 7).
+
+- ``onagadori_dsp``: SIGNOFF PASS, 29 passed, ``lock`` 2 of 2 among them;
+  its density run OPEN on the listed Metal5 and TopMetal2 minimums.
+- ``onagadori_dsp_eco``: SIGNOFF PASS, 30 passed, ``lock`` 1 of 1 among
+  them; its density run OPEN on the listed Metal2, Metal3 and TopMetal2
+  minimums.
+- Own checks: every one passed but the ECO's fill timing, which is listed
+  (``fill_timing_eco``: 309 endpoints, up to 157 ps lost, the least slack
+  left +0.077 ns). It also makes the fill estimates exit 1; every
+  estimate of sign-off's worst paths with the fill stays positive, the
+  least +0.0535 ns in the ECO. ``make signoff`` therefore exited 1.
+- The filled DEF files of both designs equal those of the working build
+  byte for byte. The rows that the two runs wrote into ``runs/signoff.csv``
+  equal those of section 5, and so do the worst-path and density tables.
+- Memory in use peaked at 30,613 MB, with no swap
+  (``runs/signoff_memory.rst``, section 7).
+
+The release bars of these two designs (``make release``) were not run.
+

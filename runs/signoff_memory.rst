@@ -213,8 +213,8 @@ run alone, so it may end sooner. ``make release`` keeps both release runs
 side by side with the own checks at their start, at an estimated 40.2 GB
 at most (section 4), and must not run beside the density runs.
 
-These peaks and the wall time are estimates from the release 1.2 run until
-a run of this arrangement measures them.
+These peaks and the wall time were estimates from the release 1.2 run;
+section 7 gives the first run of this arrangement that measured them.
 
 6 Not Measured
 ==============
@@ -238,3 +238,30 @@ The figures above could not be measured directly, for these reasons:
 - The machine log includes work outside the project during the run, among
   it a fill cause report written into this build at 13:26 and the trial
   fills of 13:27 to 13:31.
+
+7 Measured
+==========
+
+``make signoff`` ran from a clean checkout of commit ``33deed3`` (the
+block's and the ECO's build folders empty, empty HOME, 8 threads) on
+2026-12-23 from 01:10 to 03:08 UTC, 7,090 s, alone on the machine. A
+shell loop beside it logged the used memory and swap of ``free -m``
+every 30 s (``runs/port_faults_signoff.txt``, section 7). The layouts are
+those of the RTL mends of commit ``c6c5c4f``, not release 1.2's.
+
+==== ================================================= ================ ================ ==================
+Part Runs                                              Estimated peak   At most          Measured peak
+==== ================================================= ================ ================ ==================
+1    frozen whole sign-off and its density run, with   30.8 GB          35.4 GB          28,386 MB at 01:27
+     the ECO's build and the own checks at its start
+2    ECO's whole sign-off and its density run          32.4 GB          36.5 GB          30,613 MB at 02:33
+==== ================================================= ================ ================ ==================
+
+The machine held 790 MB at the start. No swap was used, and nothing was
+killed. The wall time was 1 h 58 min against the estimate of about 5 h
+25 min, because the new layouts' runs are shorter than release 1.2's
+(section 5 of ``runs/port_faults.rst`` gives 3,301 and 3,763 s for the
+two whole sign-offs). The log holds only the machine's totals, so the
+parts inside each run were not measured separately. ``make release`` was
+not run in this arrangement, and its 40.2 GB stays an estimate.
+
