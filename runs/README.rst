@@ -91,8 +91,9 @@ c6c5c4f    4 (L4)    port fault mends:   +0.430  0         +0.076  0         0  
 33deed3    2         block: clean        +0.417  0         +0.049  2         0     1.56         ``port_faults.rst``
                      checkout, filled                                                           (section 9),
                      GDS, sign-off,                                                             ``port_faults_signoff.txt``
-                     record, density;                                                           (section 7),
-                     memory measured                                                            ``signoff_memory.rst``
+                     record, density;                                                           (sections 7, 8),
+                     memory measured;                                                           ``signoff_memory.rst``
+                     release bars
 33deed3    2 (ECO)   ECO of the same     +0.062  0         +0.044  --        0     1.68         the same
                      run
 ========== ========= =================== ======= ========= ======= ========= ===== ============ =============================

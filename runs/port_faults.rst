@@ -419,5 +419,9 @@ threads, 2026-12-23 01:10 to 03:08 UTC, 7,090 s
 - Memory in use peaked at 30,613 MB, with no swap
   (``runs/signoff_memory.rst``, section 7).
 
-The release bars of these two designs (``make release``) were not run.
+The frozen design's release bars then ran alone on the same build
+(``make release-frozen``, 03:15 to 03:47 UTC): SIGNOFF PASS, 30 passed,
+``lock`` 2 of 2 and ``record`` 19 of 19 among them
+(``runs/port_faults_signoff.txt``, section 8). The ECO's release bars
+(``make release-eco``, or both with ``make release``) were not run.
 
